@@ -89,7 +89,8 @@
       "+test=both_resets",
       "+test=reset_min +seed=3",
       "+test=edges",
-      "+test=zseg"
+      "+test=zseg",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

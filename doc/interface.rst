@@ -542,7 +542,7 @@ arrives, typically 3 ``pclk`` wait states. Writes complete at once with
      - PHASE
      - Bits 3:0 the sequencer phase, bits 5:4 the pass
 
-TAPS is the package constant, 8 by default. Any other address in the range,
+TAPS is the package constant, 6 in this block. Any other address in the range,
 including taps at or beyond TAPS, reads 0 and completes at once with
 ``apb_pslverr`` high.
 

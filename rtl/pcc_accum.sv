@@ -645,10 +645,15 @@ module pcc_accum
   logic [3:0]         entry_col [STORED];
   logic [STORED-1:0]  entry_complex;
 
+  // Evaluate the entry table at elaboration
+  // Icarus 13 crashes when a continuous assignment calls a function that returns from inside nested loops.
   for (genvar e = 0; e < STORED; e++) begin : g_entry_table
-    assign entry_row[e] = 4'(stored_row(e));
-    assign entry_col[e] = 4'(stored_col(e));
-    assign entry_complex[e] = stored_complex(e);
+    localparam int ROW = stored_row(e);
+    localparam int COL = stored_col(e);
+    localparam bit COMPLEX = stored_complex(e);
+    assign entry_row[e] = 4'(ROW);
+    assign entry_col[e] = 4'(COL);
+    assign entry_complex[e] = COMPLEX;
   end
 
   assign rw_start = rw_state == RW_IDLE && job_pending && !drain_start && !drain_active && (init_mode || wt_ready);

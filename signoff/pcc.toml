@@ -1,10 +1,13 @@
 # PCC sign-off configuration
-include = "signoff/pcc.limits.toml"
+include = ["signoff/pcc.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
+
+[vars]
+stage = "final"
 
 [files]
 synth = "build/pcc/synth.v"
-odb = "build/pcc/final.odb"
+odb = "build/pcc/$stage.odb"
 gds = "build/pcc/final.gds"
 
 [[mode]]
@@ -26,3 +29,38 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.commit_toggle", "u_apb.creg_done_toggle", "u_apb.creg_toggle", "u_apb.snap_toggle", "u_apb.status_ack", "u_apb.take_toggle"]
+reason = "request and acknowledge toggles of the APB handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+reason = "asynchronous reset pins, each synchronized in assertion and release in both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.commit_set", "u_apb.commit_seq", "u_apb.creg_index"]
+reason = "configuration and core-register address, held in the APB domain while the synchronized commit or request toggle loads them into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snap_seq", "u_apb.snap_frames", "u_apb.snap_clamp", "u_apb.snap_busy", "u_apb.snap_done", "u_apb.creg_hold"]
+reason = "status snapshot and core-register read data, held in the core domain while the synchronized snapshot or done toggle loads them into the APB domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn", "u_apb.commit_set", "u_apb.commit_seq", "u_apb.creg_index", "u_apb.creg_hold", "u_apb.snap_clamp", "u_apb.snap_seq", "u_apb.snap_frames", "u_apb.snap_done"]
+reason = "in shift mode scan_en holds every scan flop on its scan input and test_mode passes the raw resets around the synchronizers, so no functional crossing is captured"

@@ -1340,6 +1340,118 @@ module pcc_tb;
     if (data[17]) fail("STATUS.NEED_COMMIT still set after the commit");
   endtask
 
+  // Resets in test mode, where both pins bypass the synchronizers, then a clean frame in functional mode.
+  task automatic run_test_mode();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    decoder_wait = 30;
+    apb_write(A_IRQ_ENABLE, 32'h3, 1'b0);
+    start_frame(0);
+    wait_commit_taken();
+    wait_samples(0, 1000 + draw(5) % 4000);
+
+    // enter test mode with both pins high, the load must carry on
+    note("frame 0: test mode in mid-load");
+    @(posedge clk);
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    #(DRIVE_NS / 2.0);
+    if (smp_ready !== 1'b1) fail("smp_ready low in mid-load after test_mode rose");
+    if (irq !== 1'b0) fail("irq high after test_mode rose with both pins high");
+
+    // rst_n alone acts at the first edge of each clock
+    note("frame 0: rst_n in test mode");
+    @(posedge clk);
+    #(DRIVE_NS + (draw(6) % 800) * period_ns / 1000.0);
+    rst_n = 1'b0;
+    fork
+      begin
+        #(RESET_MIN_NS);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge clk);
+        #(DRIVE_NS / 2.0);
+        if (smp_ready || sym_ready || ext_ready || res_valid) begin
+          fail($sformatf("test mode, 1 clk edge into rst_n: smp_ready %0b sym_ready %0b ext_ready %0b res_valid %0b",
+                         smp_ready, sym_ready, ext_ready, res_valid));
+        end
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        #(DRIVE_NS / 2.0);
+        if (irq !== 1'b1) fail("test mode: irq not raised by CORE_RESET 2 pclk edges into rst_n");
+      end
+    join
+
+    // the sink gives up the aborted frame
+    @(posedge clk);
+    #(DRIVE_NS / 2.0);
+    if (sink_frame == 0) begin
+      sink_frame = 1;
+      sink_pass = 1;
+      sink_n = 0;
+      first_valid_seen = 1'b0;
+    end
+    while (queue_head != queue_tail) queue_head++;
+
+    // the core reset is reported as in functional mode
+    repeat (8) @(posedge pclk);
+    read_status(data);
+    if (!data[17]) fail("STATUS.NEED_COMMIT clear after rst_n in test mode");
+    if (data[16]) fail("STATUS.BUSY set after rst_n in test mode");
+    apb_expect(A_COMMIT, 32'h1FF, 32'(commit_seq), "COMMIT after rst_n in test mode");
+    apb_expect(A_IRQ_STATUS, 32'h3, 32'h2, "IRQ_STATUS after rst_n in test mode");
+    if (irq !== 1'b1) fail("irq low while CORE_RESET and its enable are set");
+
+    // presetn alone clears the interrupt within 2 pclk edges
+    note("presetn in test mode");
+    @(posedge pclk);
+    #(APB_DRIVE_NS + (draw(6) % 800) / 100.0);
+    presetn = 1'b0;
+    fork
+      begin
+        #(RESET_MIN_NS);
+        presetn = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        #(DRIVE_NS / 2.0);
+        if (irq !== 1'b0) fail("test mode: irq still high 2 pclk edges into presetn");
+      end
+    join
+    commit_seq = 0;
+
+    // write in the first pclk cycle after the release, then check the defaults
+    apb_access(1'b1, A_IRQ_ENABLE, 32'h1, 1'b1, data, error, waits);
+    if (apb_aborted || error) fail("APB write in the first cycle after presetn in test mode failed");
+    apb_expect(A_IRQ_ENABLE, 32'h3, 32'h1, "IRQ_ENABLE written in the first cycle after presetn");
+    apb_expect(A_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after presetn in test mode");
+    apb_expect(A_COMMIT, 32'h1FF, 32'h0, "COMMIT after presetn in test mode");
+    apb_expect(A_FREQ, 32'hFF_FFFF, 32'h0, "FREQ after presetn in test mode");
+    repeat (8) @(posedge pclk);
+    apb_expect(A_STATUS, 32'h7_FFFF, 32'h0, "STATUS after presetn in test mode");
+
+    // leaving test mode with both pins high must not reset anything
+    test_mode = 1'b0;
+    note("test mode off");
+    repeat (8) @(posedge pclk);
+    apb_expect(A_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after test_mode fell");
+    apb_expect(A_IRQ_ENABLE, 32'h3, 32'h1, "IRQ_ENABLE after test_mode fell");
+
+    // a fresh set and a clean frame
+    start_frame(1);
+    wait_commit_taken();
+    apb_write(A_CTRL, 32'h0, 1'b0);
+    commit(1'b0);
+    wait_residuals(1, 1, 10);
+    check_seq_used(1);
+    frame_done(1);
+    gap_figure();
+  endtask
+
   // Four-state start-up: outputs known after reset, and a short stretch of load.
   task automatic run_xprop();
     start_frame(0);
@@ -1471,6 +1583,10 @@ module pcc_tb;
     end else if (test_name == "reset_min" || test_name == "xprop") begin
       load_case(0, "qpsk0");
       plan_count = 1;
+    end else if (test_name == "test_mode") begin
+      load_case(0, "qpsk0");
+      load_case(1, "qpsk0");
+      plan_count = 2;
     end else if (test_name == "edges") begin
       load_case(0, "edge0");
       plan_count = 1;
@@ -1496,6 +1612,7 @@ module pcc_tb;
     else if (test_name == "both_resets") run_both_resets();
     else if (test_name == "reset_min") run_reset_min();
     else if (test_name == "xprop") run_xprop();
+    else if (test_name == "test_mode") run_test_mode();
     else run_single();
 
     // report
