@@ -26,13 +26,13 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn ir global place floorplan-check flow-ci clean
+.PHONY: synth floorplan pdn ir scan global stitch place cts grt drt final gds floorplan-check flow-ci clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/config.tcl,RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,$(BUILD_DIR)/synth.v)
 
 floorplan: synth
-	$(call stage,floorplan,$(BUILD_DIR)/synth.stamp flow/floorplan.tcl $(SETTINGS),$(OPENROAD) flow/floorplan.tcl,$(BUILD_DIR)/floorplan.odb)
+	$(call stage,floorplan,$(BUILD_DIR)/synth.v flow/floorplan.tcl $(SETTINGS),$(OPENROAD) flow/floorplan.tcl,$(BUILD_DIR)/floorplan.odb)
 
 pdn: floorplan
 	$(call stage,pdn,$(BUILD_DIR)/floorplan.stamp flow/pdn.tcl $(SETTINGS),$(OPENROAD) flow/pdn.tcl,$(BUILD_DIR)/pdn.odb)
@@ -41,12 +41,35 @@ ir: pdn
 	$(call stage,ir,$(BUILD_DIR)/pdn.stamp flow/ir.tcl $(SETTINGS),$(OPENROAD) flow/ir.tcl,$(BUILD_DIR)/ir_pdn.txt)
 	@cat $(BUILD_DIR)/ir_pdn.txt
 
-global: pdn
-	$(call stage,global,$(BUILD_DIR)/pdn.stamp flow/global.tcl $(SETTINGS),$(OPENROAD) flow/global.tcl,$(BUILD_DIR)/global.odb)
+scan: pdn
+	$(call stage,scan,$(BUILD_DIR)/pdn.stamp flow/scan.tcl $(SETTINGS),$(OPENROAD) flow/scan.tcl,$(BUILD_DIR)/scan.odb)
 
-place: global
-	$(call stage,place,$(BUILD_DIR)/global.stamp flow/place.tcl $(SETTINGS),$(OPENROAD) flow/place.tcl,$(BUILD_DIR)/place.odb)
+global: scan
+	$(call stage,global,$(BUILD_DIR)/scan.stamp flow/global.tcl $(SETTINGS),$(OPENROAD) flow/global.tcl,$(BUILD_DIR)/global.odb)
+
+stitch: global
+	$(call stage,stitch,$(BUILD_DIR)/global.stamp flow/stitch.tcl flow/scan_procs.tcl $(SETTINGS),$(OPENROAD) flow/stitch.tcl,$(BUILD_DIR)/stitch.odb)
+
+place: stitch
+	$(call stage,place,$(BUILD_DIR)/stitch.stamp flow/place.tcl $(SETTINGS),$(OPENROAD) flow/place.tcl,$(BUILD_DIR)/place.odb)
 	@cat $(BUILD_DIR)/place_report.txt
+
+cts: place
+	$(call stage,cts,$(BUILD_DIR)/place.stamp flow/cts.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/cts.tcl,$(BUILD_DIR)/cts.odb)
+	@cat $(BUILD_DIR)/cts_report.txt
+
+grt: cts
+	$(call stage,grt,$(BUILD_DIR)/cts.stamp flow/grt.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/grt.tcl,$(BUILD_DIR)/grt.odb)
+	@cat $(BUILD_DIR)/grt_report.txt
+
+drt: grt
+	$(call stage,drt,$(BUILD_DIR)/grt.stamp flow/drt.tcl $(SETTINGS),$(OPENROAD) flow/drt.tcl,$(BUILD_DIR)/drt.odb)
+
+final: drt
+	$(call stage,final,$(BUILD_DIR)/drt.stamp flow/final.tcl $(SETTINGS),$(OPENROAD) flow/final.tcl,$(BUILD_DIR)/final.odb)
+
+gds: final
+	$(call stage,gds,$(BUILD_DIR)/final.stamp flow/gds.sh,flow/gds.sh,$(BUILD_DIR)/final.gds)
 
 floorplan-check: place
 	CHECK_DB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -1,9 +1,10 @@
 # Verification targets
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS ?= 8
 UNITS = regen softmap accum replica solver infra
 
-.PHONY: model cases-check unit bench-ci early-ci floorplan-ci picture ci
+.PHONY: model cases-check unit fourstate bench-ci early-ci floorplan-ci picture own-checks signoff ci
 
 # Run the model self-tests
 model:
@@ -28,7 +29,11 @@ unit:
 	done
 	@echo "unit: all unit benches passed"
 
-# Run the bench and its mutants through sign-off
+# Check that no control output is unknown after reset
+fourstate:
+	bash tests/fourstate/run.sh
+
+# Run the bench, coverage and mutants through sign-off
 bench-ci:
 	signoff run signoff/pcc.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_bench
 
@@ -40,16 +45,30 @@ ci:
 	@mkdir -p $(BUILD_DIR)
 	$(MAKE) model
 	$(MAKE) cases-check
+	$(MAKE) fourstate
 	$(MAKE) bench-ci
 	$(MAKE) early-ci
 	$(MAKE) floorplan-ci
 	@echo "ci: passed"
 
-# Hold the legalized placement to the floorplan targets, projecting scan and the tree by the floorplan's growth
+# Hold the legalized placement to the floorplan and scan targets, projecting the tree's growth
 floorplan-ci: place
-	CHECK_DB=$(BUILD_DIR)/place.odb CHECK_STAGE=pre_scan $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(BUILD_DIR)/place.odb CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl
 
 # Draw the placed design, registers coloured by unit
 picture: place
 	LAYOUT_DB=$(BUILD_DIR)/place.odb LAYOUT_CSV=$(BUILD_DIR)/layout_boxes.csv $(OPENROAD) scripts/layout_boxes.tcl
 	LAYOUT_CSV=$(BUILD_DIR)/layout_boxes.csv LAYOUT_PNG=runs/placed.png $(PYTHON_EXE) scripts/layout_png.py
+
+# Run the project's own checks on the final database
+own-checks: gds
+	$(MAKE) fourstate
+	SCAN_DB=$(BUILD_DIR)/final.odb bash scripts/scan_shift/run.sh
+	$(MAKE) figures FIGURE_DB=$(BUILD_DIR)/final.odb
+
+# Rebuild the block to GDS and run the whole sign-off and the own checks
+# The own checks run whatever the verdict, and the target then fails with sign-off's status.
+signoff: gds
+	status=0; signoff run signoff/pcc.toml -j $(SIGNOFF_JOBS) || status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -273,9 +273,17 @@ frame on its loaded copy. The behaviour of each reset and its minimum length are
 DFT
 ---
 
-The block is full scan in 16 chains, balanced in length, each in one clock domain, from ``scan_in[i]`` to
-``scan_out[i]``. No chain ends on a synchronizer's first stage. The chains are stitched after placement,
-so the RTL ties ``scan_out`` low.
+The block is full scan in 16 chains, each in one clock domain, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 14 hold the ``clk`` flops and differ in length by one flop at most. Chain 15 holds the ``pclk``
+flops, so it is shorter, which costs no tester time. The RTL ties ``scan_out`` low, and the flow adds the
+scan.
+
+Every flop is replaced by the kit's scan flop of the same drive before global placement, with its scan
+enable on ``scan_en``. After global placement the flops of each domain are ordered along a serpentine of
+5.4 um bands and cut into chains. The second stage of each synchronizer is moved to follow its first
+stage, so that a first stage feeds only its second stage and never ends a chain. The kit's scan flop has
+only an inverted output, so the data invert at every stage. Shift mode holds ``scan_en`` and
+``test_mode`` at 1, which opens every clock gate and passes the raw resets around the synchronizers.
 
 Timing budgets
 --------------

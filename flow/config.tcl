@@ -91,6 +91,8 @@ set bump_pitch 50.0
 set macro_power_mw {fakeram7_2048x39 3.0 fakeram_256x128 4.0 fakeram_256x64 2.0}
 
 # Placement
+# From here on every flop is a scan flop, so repair may size scan flops but must not bring back plain ones.
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DFFLQ* DHL* DLL* DFFASR* SDFL*}
 set place_density 0.62
 set setup_margin_ps 0
 set max_repair_util 75

@@ -1,11 +1,11 @@
 # PCC placement
 source flow/config.tcl
-open_stage $build_dir/global.odb
+open_stage $build_dir/stitch.odb
 
 # Routing layers and cells kept out of repair
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-set_dont_use [get_lib_cells $synth_dont_use]
+set_dont_use [get_lib_cells $flow_dont_use]
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout

@@ -13,3 +13,6 @@ place_r2,place,1.0,-57.9,-14190.9,,,,30063,227858,commit d570217 pipelined units
 place_r2,place,1.0395,-29.6,-640.4,,,,30063,227858,same database at the base period
 place_r3,place,1.0,-8.3,-152.9,,,,30092,228026,full setup repair with 15 ps legalization margin; gate missed by 8.3 ps on 46 endpoints; SLVT 2.8%
 place_r3,place,1.0395,31.2,0.0,,,,30092,228026,base period met after placement
+scan_enable,global (stopped),,,,,,,,,timing-driven placer stuck for 25 min repairing the 27680-pin scan enable net; SE now connected at stitching through a buffer tree
+place_r4,place,1.0,-23.4,-4825.6,,,,32349,230896,scan flops in 16 chains; gate missed by 23.4 ps on 391 endpoints; SLVT 2.5%; utilization 0.488
+place_r4,place,1.0395,16.1,0.0,,,,32349,230896,same database at the base period

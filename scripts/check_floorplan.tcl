@@ -40,13 +40,15 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set util [expr {$used / $core_area}]
 
-# Before scan and the clock tree, project the cells by the floorplan's own growth factor
+# Before the clock tree, project the cells by the growth that the tree and repair still add
+# The floorplan's growth factor holds scan (about 12%) and the tree with its repair (about 12%).
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
-if {$stage eq "pre_scan"} {
-    set projected [expr {($used + $cells * ($cell_growth - 1.0)) / $core_area}]
+set tree_growth 1.12
+if {$stage eq "placed"} {
+    set projected [expr {($used + $cells * ($tree_growth - 1.0)) / $core_area}]
     result [expr {abs($projected - $target_util) <= $util_tolerance}] \
         [format "utilization %.3f placed, %.3f projected with growth %.2f, within %.2f of %.2f" \
-             $util $projected $cell_growth $util_tolerance $target_util]
+             $util $projected $tree_growth $util_tolerance $target_util]
 } else {
     result [expr {abs($util - $target_util) <= $util_tolerance}] \
         [format "utilization %.3f within %.2f of %.2f" $util $util_tolerance $target_util]
@@ -236,14 +238,81 @@ foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} { incr scan_out }
 }
 result [expr {$scan_in == 16 && $scan_out == 16}] "16 scan inputs and 16 scan outputs ($scan_in, $scan_out)"
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+# Trace each chain from its scan input
+# A shift path may pass buffers and inverters that repair added, so the trace follows those to the next SI
+# pin or scan output.
+source flow/scan_procs.tcl
+proc shift_loads {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|INV)} $master] && $pin eq "A"} {
+            lappend found {*}[shift_loads [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
 }
-if {$scan_flops == 0} {
-    puts "note  no scan flip-flops yet, so chain count and balance were not checked"
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend scan_flops $inst
+    }
+}
+set lengths {clk {} pclk {}}
+set chained 0
+set chain_faults {}
+for {set i 0} {$i < 16 && [llength $scan_flops]} {incr i} {
+    set net [[$block findBTerm "scan_in\[$i\]"] getNet]
+    set length 0
+    set domains {}
+    set last ""
+    while 1 {
+        set loads [shift_loads $net]
+        if {[llength $loads] != 1} {
+            lappend chain_faults "chain $i forks or stops after $length flops ([llength $loads] loads)"
+            break
+        }
+        lassign [lindex $loads 0] kind item
+        if {$kind eq "port"} {
+            if {$item ne "scan_out\[$i\]"} {
+                lappend chain_faults "chain $i ends at $item"
+            }
+            break
+        }
+        incr length
+        dict set domains [clock_root [[$item findITerm CLK] getNet]] 1
+        set last $item
+        set net [[$item findITerm QN] getNet]
+    }
+    incr chained $length
+    if {[dict size $domains] != 1} {
+        lappend chain_faults "chain $i spans [dict size $domains] domains"
+    } else {
+        dict lappend lengths [lindex [dict keys $domains] 0] $length
+    }
+    if {$last ne "" && [is_first_stage $last]} {
+        lappend chain_faults "chain $i ends on synchronizer stage [$last getName]"
+    }
+}
+if {![llength $scan_flops]} {
+    result 0 "scan flip-flops present"
 } else {
-    puts "note  $scan_flops scan flip-flops; chain tracing is not written yet, so chains were not checked"
+    result [expr {![llength $chain_faults]}] "16 chains from scan_in to scan_out, one domain each [lrange $chain_faults 0 2]"
+    result [expr {$chained == [llength $scan_flops]}] "every scan flip-flop on a chain ($chained of [llength $scan_flops])"
+    dict for {domain list} $lengths {
+        if {![llength $list]} continue
+        set spread [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]
+        result [expr {$spread <= 1}] "$domain chains balanced within one flop ([llength $list] chains, [lsort -integer -unique $list] flops)"
+    }
 }
 
 puts "$checks checks, $failures failed"

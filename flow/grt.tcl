@@ -1,0 +1,30 @@
+# PCC global routing
+source flow/config.tcl
+source flow/corners.tcl
+open_routed_stage $build_dir/cts.odb $gate_period
+set_dont_use [get_lib_cells $flow_dont_use]
+
+# Route globally
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair what the routed wires changed
+puts [format "global route: setup wns %.1f ps, hold wns %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -max_utilization $max_repair_util -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_utilization $max_repair_util -hold_buffer_cell BUFx2_ASAP7_75t_L
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_final.rpt
+estimate_parasitics -global_routing
+write_db $build_dir/grt.odb
+
+# Report setup and hold at both periods
+report_periods $build_dir/grt_report.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/grt_setup.rpt

@@ -1,0 +1,29 @@
+# PCC scan helpers
+
+# Find the clock port behind a clock net
+proc clock_root {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [clock_root [[$inst findITerm CLK] getNet]]
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            return [clock_root [[$inst findITerm A] getNet]]
+        }
+        error "clock net [$net getName] is driven by $master"
+    }
+    error "clock net [$net getName] has no driver"
+}
+
+# Tell a synchronizer's first stage by its name
+proc is_first_stage {inst} {
+    set name [$inst getName]
+    return [expr {[string match *_sync.stage1* $name] || [string match u_resets.*.stage1* $name]}]
+}
