@@ -55,7 +55,7 @@ place: stitch
 	@cat $(BUILD_DIR)/place_report.txt
 
 cts: place
-	$(call stage,cts,$(BUILD_DIR)/place.stamp flow/cts.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/cts.tcl,$(BUILD_DIR)/cts.odb)
+	$(call stage,cts,$(BUILD_DIR)/place.stamp flow/cts.tcl flow/corners.tcl flow/balance.tcl $(SETTINGS),$(OPENROAD) flow/cts.tcl,$(BUILD_DIR)/cts.odb)
 	@cat $(BUILD_DIR)/cts_report.txt
 
 grt: cts

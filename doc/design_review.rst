@@ -55,7 +55,8 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
        their power-up values.
      - serious
      - Every unit and wrapper gate is held open while the synchronized core reset is asserted.
-     - four-state Icarus run (no control output unknown after reset); gate-level runs from random starts
+     - ``make fourstate`` (no control output unknown after reset, fails with rst_n at X); gate-level runs
+       from random starts
    * - R7
      - A synchronously reset ready flop still reads 1 at the first edge of reset, so a beat completed
        while the skid buffer behind it was cleared.
@@ -94,18 +95,20 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
      - serious
      - The RTL must meet an ideal 1.0 ns clock after placement and its repair; SLVT is held to 24% at the
        base.
-     - the placement run at 1.0 ns in ``runs/``
+     - the placement runs at 1.0 ns in ``runs/`` (``place_r4`` with scan: -23.4 ps, still missed)
    * - R13
      - A 166.6 um moment bank under an 84 um correlation bank does not fit a 250 um core.
      - serious
      - The six tall banks stand in the south band, the correlation banks in the north band, at least
        50 um apart.
-     - ``scripts/check_floorplan.py`` in CI and the placed density map
+     - ``scripts/check_floorplan.tcl`` in CI and the placed density map
    * - R14
      - Port flops on an always-on branch that skipped the two gate levels arrived about 105 ps early.
      - serious
-     - The always-on branch passes through two gate cells with their enables tied high.
-     - the clock-tree run and the port-skew figure of sign-off (not yet run)
+     - The always-on branch passes through two gate cells with their enables tied high. After the tree,
+       each branch is delayed at its gate to the latest branch's mean latency (``flow/balance.tcl``).
+     - ``runs/cts_first.rst`` (the always-on branch was 290 ps early before balancing); the port-skew
+       figure of sign-off (not yet run)
    * - R15
      - Two 4 mW correlation banks side by side could pass 3% of static drop.
      - serious

@@ -141,10 +141,46 @@ Each run is chosen by ``+test``. The runs in ``design.json`` are the sign-off se
      - zseg0
      - a segment of zero power, CLAMP and CLAMPED checked
      - R11
+   * - ``+test=test_mode``
+     - qpsk0 twice
+     - ``test_mode`` raised in mid-load, which must carry on; then ``rst_n`` and ``presetn`` pulsed in turn
+       for 40 ns, with the ready outputs and ``res_valid`` low one ``clk`` edge after ``rst_n`` falls and
+       ``irq`` following CORE_RESET within two ``pclk`` edges (the synchronizers are bypassed); leaving
+       test mode sets no interrupt, and the second frame runs in functional mode and is checked in full
+     - R6
 
-The bench also has ``+test=xprop``, a short run for Icarus that configures a frame and loads 2,000
-samples, so that unknown control outputs after reset are caught (R6). ``+cases=DIR`` reads the case
-folders from another place.
+``+cases=DIR`` reads the case folders from another place.
+
+Other checks
+------------
+
+Three short checks of the project's own stand beside the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it checks
+   * - ``make fourstate``
+     - Icarus, four-state: both resets held for their 40 ns minimum from power-up with every register
+       unknown, then 2,000 ``clk`` cycles of idle inputs in which no control output (the ready and valid
+       outputs, ``res_last``, ``irq``, ``apb_pready``, ``apb_pslverr``, ``scan_out``) may be X or Z
+       (R6). With ``FOURSTATE_FAULT=rst_n_x`` the reset pin is driven X, and the run fails.
+   * - ``scripts/scan_shift/run.sh``
+     - the netlist of a layout database, with cell models made from the kit's Liberty, shifts random data
+       through all 16 chains in shift mode. Each ``scan_out`` must give the input after the chain's traced
+       length, inverted for an odd number of inversions, and the trace must agree with the stitch report.
+       A swapped or cut link fails it.
+   * - ``make floorplan-ci``
+     - besides the floorplan targets, traces each chain from ``scan_in[i]`` to ``scan_out[i]``, one
+       domain each, every scan flop on a chain, chains of a domain within one flop of each other
+
+Coverage is measured by ``signoff run --only coverage`` in CI. The default arm of the sequencer's state
+case is excluded, because the reset and every arm load one of the eleven enumerated states. Line 613 of
+``pcc.sv`` (the last else of the core-register read mux) and the defaults at lines 503 and 867 of
+``pcc_solver.sv`` cannot be reached either, but are left counted, since an exclusion matches a whole line
+and would drop arms that are reached.
 
 Throughput figure
 -----------------
@@ -171,11 +207,10 @@ the repository root, build with Verilator and pass the plusargs of one run:
      --Mdir build/tb/obj -o pcc_tb rtl/pcc_pkg.sv $(ls rtl/*.sv | grep -v pcc_pkg) tb/models/*.sv tb/pcc_tb.sv
    build/tb/obj/pcc_tb +test=workload +period_ns=1.0395
 
-The Verilator build of the whole block takes about ten minutes on two threads. The ten runs then take
+The Verilator build of the whole block takes about ten minutes on two threads. The eleven runs then take
 about 8 s together.
 
-For the four-state run, compile the same files with ``iverilog -g2012 -s pcc_tb`` and run
-``vvp -n`` with ``+test=xprop``.
+For the four-state run, use ``make fourstate``.
 
 Surviving mutants
 -----------------
@@ -234,6 +269,19 @@ all ten runs of bench in 90 s) with the same figures. ``signoff run signoff/pcc.
 passes in 356 s with the same six survivors (1, 6, 91, 95, 105 and 108). `Surviving mutants`_ gives
 what each one changes. Survivors 1, 91, 105 and 108 are still open.
 
-The four-state Icarus run has not been made: Icarus 13 now elaborates the RTL, but its simulation of the
-bench stops at once with a crash that was not investigated. The taps and gain after each transfer are not
+Eleven runs pass under ``signoff run signoff/pcc.toml --only design,bench,coverage`` with the same figures,
+and coverage is 99.3% of lines and 98.5% of branches. ``--only mutants`` passes with the same six
+survivors (28 of 30 and 16 of 20 caught).
+
+Still not reached by any run: the saturation guards of ``pcc_regen_rotate`` (lines 88 to 97),
+``pcc_replica`` (461, 462, 559), ``pcc_softmap_halfband`` (162), ``pcc_softmap_map`` (260), ``pcc_solver``
+(538), ``pcc_accum`` (612) and the zero divisor of ``pcc_recip`` (102, 109), which need new model cases
+with extreme inputs; a solver denominator shorter than 16 bits and a waiting weight launch in
+``pcc_solver`` (1024, 1071); and a frame that completes while a status copy is still crossing to
+``pclk`` (``pcc_apb`` 459).
+
+The four-state run first crashed Icarus 13 in simulation. The cause was a function that returns from
+inside two nested loops, called by a continuous assignment in ``pcc_accum``. That table is now evaluated
+at elaboration, which leaves the synthesized netlist unchanged byte for byte, and the run passes. It
+covers one reset sequence with idle inputs. The taps and gain after each transfer are not
 checked, because the case files hold only the final results.

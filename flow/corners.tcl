@@ -13,15 +13,50 @@ proc read_corner_views {} {
     }
 }
 
+# Open and close the always-on gates to the timer
+# OpenSTA passes no rising edge through a gate whose enable is tied high, and a generated clock on its
+# output gets no source latency once clocks are propagated, which put the always-on registers 250 ps early.
+# The tree builder then balanced the always-on branch against a clock of its own and delayed it by 880 ps.
+# From the tree on, the flow's sessions therefore leave those enables open, so that clk is timed through
+# the gates, and tie them again before a database is written.
+set aon_gates {u_icg_aon_root.u_icg u_icg_aon.u_icg}
+proc float_aon_enables {} {
+    global aon_gates aon_ties
+    set block [ord::get_db_block]
+    set aon_ties {}
+    foreach name $aon_gates {
+        set iterm [[$block findInst $name] findITerm ENA]
+        lappend aon_ties $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+proc tie_aon_enables {} {
+    global aon_ties
+    foreach {iterm net} $aon_ties {
+        $iterm connect $net
+    }
+    set aon_ties {}
+}
+
+# Read the constraints around the tree
+# With the tree built, the port budgets count from its mean arrival. scan_en is left free, so that the shift paths
+# from each scan flop to the next get hold repair; the scan ports are timed only in shift mode.
+proc read_tree_constraints {period {built 1}} {
+    set ::clock_tree_built $built
+    set ::SIGNOFF_MODE func
+    set ::PERIOD $period
+    read_sdc flow/sdc/pcc.sdc
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
+}
+
 # Open a database after the clock tree with both corners and propagated clocks
-# The SDC is read once the tree is built, so that the port budgets count from the tree's mean arrival.
-# scan_en is left free in the flow, so that the shift paths from each scan flop to the next get hold repair.
 proc open_routed_stage {db period} {
     read_db $db
     read_corner_views
-    set ::clock_tree_built 1
-    read_constraints func $period
-    unset_case_analysis [get_ports scan_en]
+    float_aon_enables
+    read_tree_constraints $period
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set_wire_rc -clock -layer M5
 }
@@ -31,8 +66,7 @@ proc report_periods {file} {
     global gate_period base_period
     set report [open $file w]
     foreach period [list $gate_period $base_period] {
-        read_constraints func $period
-        unset_case_analysis [get_ports scan_en]
+        read_tree_constraints $period
         puts $report [format "period_ns %.4f setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
             $period [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
             [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]

@@ -12,19 +12,23 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_co
 estimate_parasitics -global_routing
 
 # Repair what the routed wires changed
+# Setup repair is bounded as after the tree.
 puts [format "global route: setup wns %.1f ps, hold wns %.1f ps" \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -max_utilization $max_repair_util -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_utilization $max_repair_util -hold_buffer_cell BUFx2_ASAP7_75t_L
+repair_timing -setup -setup_margin 5 -max_utilization $max_repair_util -repair_tns 100 -max_iterations 300
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_utilization $max_repair_util
 detailed_placement
 global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_final.rpt
 estimate_parasitics -global_routing
+tie_aon_enables
 write_db $build_dir/grt.odb
+float_aon_enables
 
 # Report setup and hold at both periods
 report_periods $build_dir/grt_report.txt
+read_tree_constraints $gate_period
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/grt_setup.rpt

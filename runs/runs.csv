@@ -16,3 +16,6 @@ place_r3,place,1.0395,31.2,0.0,,,,30092,228026,base period met after placement
 scan_enable,global (stopped),,,,,,,,,timing-driven placer stuck for 25 min repairing the 27680-pin scan enable net; SE now connected at stitching through a buffer tree
 place_r4,place,1.0,-23.4,-4825.6,,,,32349,230896,scan flops in 16 chains; gate missed by 23.4 ps on 391 endpoints; SLVT 2.5%; utilization 0.488
 place_r4,place,1.0395,16.1,0.0,,,,32349,230896,same database at the base period
+cts_first,cts (stopped),1.0,-765.3,,-804.4,,,,,always-on branch timed 250 ps early by an ideal generated clock and delayed 880 ps by the tree builder
+cts_r2,cts,1.0,-80.4,-4318.2,2.5,,,,,enables of the always-on gates open to the timer; branches balanced by 21 buffers; bounded setup repair; 4713 hold buffers
+cts_r2,cts,1.0395,-56.7,-250.2,2.5,,,,,same database at the base period

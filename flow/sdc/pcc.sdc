@@ -86,10 +86,12 @@ if {!$shift} {
 
 # Asynchronous resets
 if {!$shift} {
-    set_input_delay {*}$outside 0 [get_ports rst_n]
-    set_input_delay {*}$apb_outside 0 [get_ports presetn]
     # rst_n and presetn enter two-flop synchronizers in both domains. Bound them to one core period so that
     # every synchronizer sees a reset edge within the same core cycle, and drop hold, which has no meaning here.
+    # Their delays count from the pins, since a reference to the tree's mean arrival would add its latency
+    # to a bound that ignores the capture latency.
+    set_input_delay -clock clk 0 [get_ports rst_n]
+    set_input_delay -clock pclk 0 [get_ports presetn]
     set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n presetn}]
     set_false_path -hold -from [get_ports {rst_n presetn}]
 } else {

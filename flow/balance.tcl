@@ -1,0 +1,85 @@
+# PCC clock branch balancing
+
+# Name the branch gate that clocks a sink
+# Each unit gate under u_icg_root, and the always-on pair, heads one branch of clk.
+set branch_gates {u_icg_aon_root.u_icg u_icg_regen.u_icg u_icg_softmap.u_icg u_icg_accum.u_icg
+    u_icg_replica.u_icg u_icg_solver.u_icg}
+proc branch_of {pin} {
+    global branch_gates
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set name [$driver getName]
+        if {$name eq "u_icg_aon.u_icg"} {
+            return u_icg_aon_root.u_icg
+        }
+        if {$name in $branch_gates} {
+            return $name
+        }
+        set master [[$driver getMaster] getName]
+        set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+}
+
+# Measure the mean slow-corner latency of each branch
+proc branch_latencies {} {
+    set sums {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set branch [branch_of $pin]
+        if {$branch eq ""} continue
+        dict lappend sums $branch [dict get $corners SS]
+    }
+    set means {}
+    dict for {branch values} $sums {
+        set sorted [lsort -real $values]
+        dict set means $branch [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            [lindex $sorted 0] [lindex $sorted end] [llength $values]]
+    }
+    return $means
+}
+
+# Delay the early branches at their gate's clock pin
+# The tree builder balances each gate's subtree but left the always-on branch 300 ps ahead of the unit
+# branches, so a chain of buffers in front of each early gate brings its mean to the latest one.
+proc balance_branches {buffer rounds} {
+    set count 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set means [branch_latencies]
+        set target 0.0
+        dict for {branch figures} $means {
+            set target [expr {max($target, [lindex $figures 0])}]
+        }
+        dict for {branch figures} $means {
+            lassign $figures mean least most sinks
+            puts [format "round %d %-24s mean %6.1f ps, %6.1f to %6.1f, %d sinks" $round $branch \
+                [expr {1e12 * $mean}] [expr {1e12 * $least}] [expr {1e12 * $most}] $sinks]
+        }
+        dict for {branch figures} $means {
+            set deficit [expr {1e12 * ($target - [lindex $figures 0])}]
+            set added [expr {int($deficit / 25.0)}]
+            if {$round > 0} {
+                set added [expr {int($deficit / 25.0 + 0.5)}]
+            }
+            set gate [[ord::get_db_block] findInst $branch]
+            lassign [$gate getLocation] x y
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            for {set i 0} {$i < $added} {incr i} {
+                insert_buffer -buffer_cell $buffer -load_pins [get_pins $branch/CLK] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name clk_balance_$count -net_name clk_balance_net_$count
+                incr count
+            }
+        }
+    }
+    puts "balance: $count buffers"
+}
