@@ -80,3 +80,4 @@ flow-ci: global
 clean:
 	rm -rf $(BUILD_DIR)
 include verify.mk
+include figures.mk
