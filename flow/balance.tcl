@@ -83,3 +83,67 @@ proc balance_branches {buffer rounds} {
     }
     puts "balance: $count buffers"
 }
+
+# Move each memory's clock gate up its branch
+# A memory's clock pin lies behind a gate of its own, which the tree builder hangs at the leaf level, so
+# the pin arrives a gate delay after the registers around it. The gate's clock pin is moved to the input
+# net of the buffer that drives it, one level at a time, while that brings the memory pin nearer the
+# mean latency of the registers of clk.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc memory_arrival {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    return [dict get [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] clk SS]
+}
+proc hoist_memory_gates {} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set latencies [dict get [::clock_arrival::latencies] clk]
+    set values {}
+    dict for {pin corners} $latencies {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend values [dict get $corners SS]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set memory_pin [sta::find_pin "[$inst getName]/clk"]
+        set gate [net_driver [[$inst findITerm clk] getNet]]
+        while {![string match ICG* [[$gate getMaster] getName]]} {
+            set gate [net_driver [[$gate findITerm A] getNet]]
+        }
+        set gate_clock [$gate findITerm CLK]
+        while 1 {
+            set arrival [memory_arrival $memory_pin]
+            set driver [net_driver [$gate_clock getNet]]
+            if {$arrival - $mean < 20e-12 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set upper [[$driver findITerm A] getNet]
+            $gate_clock disconnect
+            $gate_clock connect $upper
+            estimate_parasitics -placement
+            set after [memory_arrival $memory_pin]
+            if {abs($after - $mean) >= abs($arrival - $mean)} {
+                $gate_clock disconnect
+                $gate_clock connect [[$driver findITerm Y] getNet]
+                estimate_parasitics -placement
+                break
+            }
+            incr moved
+        }
+        set arrival [memory_arrival $memory_pin]
+        puts [format "memory %-28s %6.1f ps against a register mean of %6.1f ps" [$inst getName] \
+            [expr {1e12 * $arrival}] [expr {1e12 * $mean}]]
+    }
+    puts "hoist: $moved moves"
+}

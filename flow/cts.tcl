@@ -14,17 +14,21 @@ set_dont_use [get_lib_cells $flow_dont_use]
 # Build the tree below each clock gate
 # Clock wires are estimated on M5, where the router puts the trunks, in place of the platform's average
 # layer. Dummy loads are off, because the tree builder found no layout master for its SLVT inverter
-# (CTS-0118) in the two-corner session.
+# (CTS-0118) in the two-corner session. Its own latency balancing is off too: it put 36 delay buffers
+# above the unit gates for 1.08 ns of insertion at SS, against 0.73 ns without, and the branches are
+# balanced below instead.
 set_wire_rc -clock -layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -dont_use_dummy_load
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -dont_use_dummy_load \
+    -no_insertion_delay
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
-# Time the built tree and balance its branches
+# Time the built tree and balance its memories and branches
 read_tree_constraints $gate_period
+hoist_memory_gates
 balance_branches BUFx4_ASAP7_75t_L 3
 detailed_placement
 estimate_parasitics -placement

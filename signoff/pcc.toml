@@ -30,6 +30,15 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Scan ports in functional mode
+# The limits budget the scan ports in shift mode only. In functional mode they carry no data, and the
+# constraints hold them to the same share of the period as in shift mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
