@@ -19,3 +19,5 @@ place_r4,place,1.0395,16.1,0.0,,,,32349,230896,same database at the base period
 cts_first,cts (stopped),1.0,-765.3,,-804.4,,,,,always-on branch timed 250 ps early by an ideal generated clock and delayed 880 ps by the tree builder
 cts_r2,cts,1.0,-80.4,-4318.2,2.5,,,,,enables of the always-on gates open to the timer; branches balanced by 21 buffers; bounded setup repair; 4713 hold buffers
 cts_r2,cts,1.0395,-56.7,-250.2,2.5,,,,,same database at the base period
+grt_r1,grt,1.0,-105.7,-8123.5,-1.2,0,,,,no overflow; wirelength 1738713 um; bounded repair; detailed routing not started
+grt_r1,grt,1.0395,-82.0,-263.9,-1.2,0,,,,same database at the base period; signoff --early passes

@@ -17,50 +17,62 @@ flat netlist keeps no unit in their names. Drawn by `make picture`.*
 
 ## Targets and results
 
-Figures come from commit e407f3d unless a row names another run. Only the sign-off command's SIGNOFF PASS
-signs the block off, and no full sign-off run has been made yet.
+Figures come from the commit that the run names. Only the sign-off command's SIGNOFF PASS signs the block
+off, and no full sign-off run has been made yet, because the block is not routed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | `signoff --only bench` |
-| Inter-pass gap | at most 1,000 cycles | 708 cycles | `signoff --only bench` |
-| Bench, ten runs, bit-exact against the model | all pass | all pass | `signoff --only lock,design,bench` |
-| Mutants | 26 of 30 and 14 of 20 caught | pass, 6 survivors (4 open) | `runs/mutants_first.rst` |
-| Size | about 50,000 cells; ceiling 150,000 synthesized | 212,546 synthesized, 227,858 placed | `runs/taps.rst`, `runs/area.rst`, `place_r2` |
+| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | `signoff --only bench`, commit a588f2b |
+| Inter-pass gap | at most 1,000 cycles | 708 cycles | same |
+| Bench, eleven runs, bit-exact against the model | all pass | all pass | `signoff --only design,bench,coverage`, a588f2b |
+| Coverage, lines and branches | 90% each | 99.3% and 98.5% | same |
+| Mutants | 26 of 30 and 14 of 20 caught | pass, 28 and 16, 6 survivors (4 open) | `signoff --only mutants`, a588f2b |
+| No control output unknown after reset (four-state) | none | none | `make fourstate`, a588f2b |
+| Crossings | listed and structured | pass on the placed netlist before scan | `signoff --only crossings`, a588f2b |
+| Size | about 50,000 cells; ceiling 150,000 synthesized | 212,546 synthesized, 230,896 placed | `runs/taps.rst`, `runs/area.rst`, `place_r4` |
 | Tap count L | 6 to 10, nearest 50,000 cells | 6 | `runs/taps.rst` |
-| Setup at an ideal 1.0 ns clock after placement (SS, OCV, uncertainty) | at least 0 ps | -8.3 ps (46 endpoints, TNS -0.15 ns): missed | `place_r3` |
-| Setup at 1.0395 ns after placement | at least 0 ps | +31.2 ps | `place_r3` |
-| SLVT share | at most 24% at the base | 2.8% | `place_r3` |
-| Utilization | 52% | 46.9% placed, 53.4% projected with scan and tree | `place_r3` |
+| Full scan in 16 chains, one domain each | 16 chains | 15 of 1,760 or 1,761 flops (clk), 1 of 1,278 (pclk); shift simulation passes | `place_r4`, 5987289 |
+| Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | -23.4 ps on 391 endpoints: missed | `place_r4`, 5987289 |
+| Setup at 1.0395 ns after placement | at least 0 ps | +16.1 ps | same |
+| Setup at 1.0395 ns after the tree and global route | at least 0 ps | -56.7 ps after the tree, -82.0 ps after global route: missed | `cts_r2`, e9443f5 |
+| Hold at SS and FF after global route | at least 0 ps | -1.2 ps | same |
+| Global routing overflow | none | none (M2 30%, M3 31% used) | same |
+| SLVT share | at most 24% at the base | 3.7% after the tree | own figure, `cts_r2` |
+| Utilization | 52% | 50.2% after the tree | own figure, `cts_r2` |
+| Clock skew over every sink of clk | at most 80 ps | 208.1 ps (placement estimate, platform wire RC): missed | own figure, `cts_r2` |
+| Standard-cell idle power | at most 15% of full load | 5.8% (estimate from RTL activity) | own figure, `cts_r2` |
 | Static IR drop per rail | at most 3% | 1.39% VDD, 1.53% VSS (estimate: macro power only, at the floorplan) | `floorplan_first` |
-| Clock skew, port registers, idle power, hold, scan chains, routing, DRC, LVS | see the specification | not run: no clock tree, scan or routing yet | |
-
+| Port registers against the mean arrival, detailed routing, DRC, LVS, power, full sign-off | see the specification | not run: no routed database yet | |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the bit-exact model, every unit at full size, the testbench with ten
-runs that pass bit for bit, mutants in CI, the constraints, and the flow through synthesis, floorplan,
-power grid and placement on a designed floorplan, with a CI check of the floorplan targets.
+Closed: the specification (`doc/`), the bit-exact model, every unit at full size, the testbench with
+eleven runs that pass bit for bit, coverage and mutants in CI, the four-state reset run, the constraints
+in both modes, and the flow through synthesis, floorplan, power grid, scan insertion, placement, the
+clock tree and global routing, with a CI check of the floorplan and scan targets and a scan shift
+simulation through every chain.
 
 Open:
 - The block is about four times the planned 50,000 cells and above the sign-off ceiling of 150,000
   synthesized cells (`signoff/pending`, `runs/area.rst`). The multipliers that one symbol per cycle needs
   set the floor.
-- The 1.0 ns gate after placement misses by 8.3 ps on 46 endpoints in single multiplier stages
-  (`runs/place_r3.rst`); the base period of 1.0395 ns is met after placement.
+- The 1.0 ns gate after placement misses by 23.4 ps with scan flops (`runs/place_r4.rst`).
+- After the clock tree the base period misses by 57 ps, and by 82 ps after global routing. The tree's
+  insertion delay, derated on the branches, costs most of it (`runs/cts_first.rst`).
+- Clock skew over every sink of clk misses 80 ps in the own estimate (208 ps).
+- Detailed routing, fill, GDS, the full sign-off run in both modes, the figures at TT and FF, the RTL
+  freeze and the outline are not done. `make signoff` is written but has not been run.
 - Three cases of the second review reading (a core reset alone can pair frames wrongly or leave the decoder
   waiting) need frame numbers on the streams and a first-sample marker on the residual port; they are
   listed in `signoff/pending` and `doc/design_review.rst`.
 - Four surviving mutants have no killing test yet (`doc/verification.rst`).
-- The four-state Icarus run has not been made: Icarus elaborates the RTL but crashes in simulation.
-- The full sign-off run, scan insertion, the clock tree, routing, GDS, coverage and the idle-power and skew
-  scripts are not done yet. The requirements' 1.0 GHz ECO revision is not started.
+- The requirements' 1.0 GHz ECO revision is not started.
 
 
 ## Running it
 
 You need the tools installed on the design machine: Verilator 5, Icarus Verilog 13, Yosys 0.69 with
-`read_slang`, OpenROAD, Python 3 with NumPy, the ASAP7 platform of OpenROAD-flow-scripts in
+`read_slang`, OpenROAD, KLayout, Python 3 with NumPy, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, and the sign-off command `signoff`, which is the project's sign-off: only its
 SIGNOFF PASS signs the block off.
 
@@ -68,14 +80,18 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs the model self-tests, checks that `tests/cases/` is what `model/gen.py` writes, runs
-`signoff run signoff/pcc.toml --only lock,design,bench,mutants`, takes the flow through global placement
-(failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), runs `signoff run --early` on the placed database and checks the floorplan targets.
+It runs the model self-tests, checks that `tests/cases/` is what `model/gen.py` writes, runs the
+four-state reset check, runs `signoff run signoff/pcc.toml --only lock,design,bench,coverage,mutants`,
+takes the flow through global placement (failing on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database,
+and checks the floorplan and scan targets on the legalized placement.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `ir`, `place` (each stage saves a database under
-`build/pcc/` and reruns only when the content of its inputs changes), `make unit` (every unit bench) and
-`make model`.
+Other targets: `make synth`, `floorplan`, `pdn`, `ir`, `scan`, `global`, `stitch`, `place`, `cts`, `grt`,
+`drt`, `final` and `gds` (each stage saves a database under `build/pcc/` and reruns only when the content
+of its inputs changes), `make figures` (the own figures on a database, `FIGURE_DB=...`), `make unit`,
+`make model` and `make signoff`, which rebuilds the block to GDS, runs the whole sign-off and then the own
+checks (four-state run, scan shift simulation, figures). `scripts/scan_shift/run.sh` runs the scan shift
+simulation on any database (`SCAN_DB=...`).
 
 ## Layout of the repository
 
@@ -86,7 +102,9 @@ Other targets: `make synth`, `floorplan`, `pdn`, `ir`, `place` (each stage saves
 | `model/` | the bit-exact reference model and the generator of the bench's frames |
 | `tests/cases/` | frames and expected results written by `model/gen.py` |
 | `tests/unit/` | a bench for each unit |
-| `flow/` | synthesis, floorplan, power grid and placement scripts, and the constraints |
+| `tests/fourstate/` | the four-state reset run in Icarus |
+| `scripts/` | the floorplan and scan check, the scan shift simulation, the own figures, the layout picture |
+| `flow/` | one script per stage from synthesis to GDS, and the constraints |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the specification (`plan.rst`), the interface, each unit's arithmetic, the floorplan, the review table |
 | `runs/` | the table of runs and a record of each run that decided something |
