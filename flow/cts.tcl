@@ -28,8 +28,8 @@ estimate_parasitics -placement
 
 # Time the built tree and balance its memories and branches
 read_tree_constraints $gate_period
-hoist_memory_gates
 balance_branches BUFx4_ASAP7_75t_L 3
+hoist_memory_gates
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup > $build_dir/cts_skew.rpt

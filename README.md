@@ -7,13 +7,14 @@ sends the frame less the replica to the LDPC decoder. Between decoder passes it 
 expectation-maximization from the decoder's extrinsics. It is one flat ASAP7 block, `pcc`, with nine SRAM macros,
 written in SystemVerilog and implemented with the project's own Yosys and OpenROAD scripts.
 
-![Placed design](runs/placed.png)
+![Block after the clock tree and global routing](runs/grt.png)
 
-*Run `place_r3` (commit e407f3d): the placed block before scan and the clock tree, 340 x 340 um core. The grey
-bars are the nine SRAM macros (frame banks south-west, moment banks south-east, correlation and own-symbol
-banks north). Registers are coloured by unit: accumulators blue, solver red, regenerator green, replica
-orange, soft mapper purple, APB brown, input ports pink; combinational cells are light grey, because the
-flat netlist keeps no unit in their names. Drawn by `make picture`.*
+*Run `grt_r1` (commit e9443f5): the block after scan, the clock tree and global routing, 340 x 340 um core.
+The grey bars are the nine SRAM macros (frame banks south-west, moment banks south-east, correlation and
+own-symbol banks north). Registers are coloured by unit: accumulators blue, solver red, regenerator green,
+replica orange, soft mapper purple, APB brown, input ports pink; other cells are light grey, because the
+flat netlist keeps no unit in their names. Drawn by `scripts/layout_boxes.tcl` and `scripts/layout_png.py`
+(`make picture` draws the placed database).*
 
 ## Targets and results
 
