@@ -74,7 +74,7 @@ gds: final
 floorplan-check: place
 	CHECK_DB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-flow-ci: global
+flow-ci: stitch
 	$(OPENROAD) flow/ci_check.tcl
 
 clean:

@@ -37,9 +37,9 @@ fourstate:
 bench-ci:
 	signoff run signoff/pcc.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_bench
 
-# Judge the constraints and taps on the placed database
+# Judge the constraints and taps on the stitched database
 early-ci: flow-ci
-	signoff run signoff/pcc.toml --early $(BUILD_DIR)/global.odb --out build/signoff/ci_early
+	signoff run signoff/pcc.toml --early $(BUILD_DIR)/stitch.odb --out build/signoff/ci_early
 
 ci:
 	@mkdir -p $(BUILD_DIR)

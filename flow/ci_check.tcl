@@ -19,8 +19,9 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     }]
 }
 
-# Read the placed design in both modes
-read_db $build_dir/global.odb
+# Read the placed and stitched design in both modes
+# Before stitching every scan flop's SI and SE pins are open, so the check runs after it.
+read_db $build_dir/stitch.odb
 read_views SS
 foreach mode {shift func} {
     puts "reading the constraints in $mode mode"

@@ -83,7 +83,7 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs the model self-tests, checks that `tests/cases/` is what `model/gen.py` writes, runs the
 four-state reset check, runs `signoff run signoff/pcc.toml --only lock,design,bench,coverage,mutants`,
-takes the flow through global placement (failing on an unconstrained endpoint, a constraint that matches
+takes the flow through global placement and scan stitching (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database,
 and checks the floorplan and scan targets on the legalized placement.
 
