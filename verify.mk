@@ -4,7 +4,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 UNITS = regen softmap accum replica solver infra
 
-.PHONY: model cases-check unit fourstate bench-ci early-ci floorplan-ci picture own-checks signoff ci
+.PHONY: model cases-check unit fourstate bench-ci early-ci floorplan-ci picture own-checks power-sources power-sources-check signoff ci
 
 # Run the model self-tests
 model:
@@ -60,6 +60,16 @@ picture: place
 	LAYOUT_DB=$(BUILD_DIR)/place.odb LAYOUT_CSV=$(BUILD_DIR)/layout_boxes.csv $(OPENROAD) scripts/layout_boxes.tcl
 	LAYOUT_CSV=$(BUILD_DIR)/layout_boxes.csv LAYOUT_PNG=runs/placed.png $(PYTHON_EXE) scripts/layout_png.py
 
+# Write the bump feed points of each rail from the power grid
+power-sources: pdn
+	SOURCES_OUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+
+# Check that the committed feed points are those of the built grid
+power-sources-check: pdn
+	SOURCES_OUT=$(BUILD_DIR)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+	diff -q signoff/power_sources.toml $(BUILD_DIR)/power_sources.toml
+	@echo "power-sources-check: signoff/power_sources.toml matches the grid"
+
 # Run the project's own checks on the final database
 own-checks: gds
 	$(MAKE) fourstate
@@ -68,7 +78,7 @@ own-checks: gds
 
 # Rebuild the block to GDS and run the whole sign-off and the own checks
 # The own checks run whatever the verdict, and the target then fails with sign-off's status.
-signoff: gds
+signoff: gds power-sources-check
 	status=0; signoff run signoff/pcc.toml -j $(SIGNOFF_JOBS) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

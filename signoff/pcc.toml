@@ -1,5 +1,5 @@
 # PCC sign-off configuration
-include = ["signoff/pcc.limits.toml", "signoff/coverage.toml"]
+include = ["signoff/pcc.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
