@@ -4,7 +4,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 UNITS = regen softmap accum replica solver infra
 
-.PHONY: model cases-check unit fourstate bench-ci early-ci floorplan-ci picture own-checks power-sources power-sources-check signoff ci
+.PHONY: model cases-check unit fourstate bench-ci early-ci floorplan-ci picture own-checks power-sources power-sources-check outline signoff ci
 
 # Run the model self-tests
 model:
@@ -69,6 +69,10 @@ power-sources-check: pdn
 	SOURCES_OUT=$(BUILD_DIR)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
 	diff -q signoff/power_sources.toml $(BUILD_DIR)/power_sources.toml
 	@echo "power-sources-check: signoff/power_sources.toml matches the grid"
+
+# Write the outline and pin positions of the final database
+outline: final
+	OUTLINE_OUT=doc/outline.csv $(OPENROAD) scripts/outline.tcl
 
 # Run the project's own checks on the final database
 own-checks: gds

@@ -1,6 +1,6 @@
 # PCC fill and final database
 source flow/config.tcl
-read_db $build_dir/drt.odb
+read_db $build_dir/eco.odb
 
 # Fill the rows
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L

@@ -9,6 +9,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
+
+# Repair antennas on the guides
+# The kit's technology LEF states no antenna rules, so this finds nothing today; check_antennas runs again
+# on the detailed routes.
+repair_antennas -iterations 3
 estimate_parasitics -global_routing
 
 # Repair what the routed wires changed

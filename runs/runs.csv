@@ -21,3 +21,7 @@ cts_r2,cts,1.0,-80.4,-4318.2,2.5,,,,,enables of the always-on gates open to the 
 cts_r2,cts,1.0395,-56.7,-250.2,2.5,,,,,same database at the base period
 grt_r1,grt,1.0,-105.7,-8123.5,-1.2,0,,,,no overflow; wirelength 1738713 um; bounded repair; detailed routing not started
 grt_r1,grt,1.0395,-82.0,-263.9,-1.2,0,,,,same database at the base period; signoff --early passes
+cts_r3,cts,1.0,-41.2,-2396.8,1.5,,,,,clean rebuild at 13cd937; no builder latency balancing; 28 balance buffers; 36 memory gate moves; 5018 hold buffers
+cts_r3,cts,1.0395,-17.5,-39.8,1.5,,,,,same database at the base period; three port registers behind ext_first and smp_first fail
+grt_r2,grt,1.0,-75.1,-6142.4,-0.6,0,,,,no overflow; antenna repair finds no rule in the kit; bounded repair
+grt_r2,grt,1.0395,-51.4,-116.6,-0.6,0,,,,same database at the base period; worst paths start at ext_first

@@ -2,6 +2,9 @@
 include = ["signoff/pcc.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The flat block has about 250,000 cells and nine macros, so every tool gets four times its time-out
+patience = 4
+
 [vars]
 stage = "final"
 
