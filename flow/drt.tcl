@@ -8,7 +8,6 @@ read_db $build_dir/grt.odb
 set droute_iterations 20
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $build_dir/drt_violations.rpt -output_maze $build_dir/drt_maze.log \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -drc_report_iter_step 5 -droute_end_iter $droute_iterations -verbose 1
 check_antennas -report_file $build_dir/drt_antennas.rpt
 write_db $build_dir/drt.odb

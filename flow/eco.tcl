@@ -104,7 +104,6 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 set droute_iterations 20
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $build_dir/eco_violations.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -droute_end_iter $droute_iterations -verbose 1
 check_antennas -report_file $build_dir/eco_antennas.rpt
 tie_aon_enables
