@@ -95,7 +95,8 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
      - serious
      - The RTL must meet an ideal 1.0 ns clock after placement and its repair; SLVT is held to 24% at the
        base.
-     - the placement runs at 1.0 ns in ``runs/`` (``place_r4`` with scan: -23.4 ps, still missed)
+     - the placement runs at 1.0 ns in ``runs/`` (``place_r4`` with scan: -23.4 ps, still missed, and
+       repeated on a clean rebuild in ``cts_r3``)
    * - R13
      - A 166.6 um moment bank under an 84 um correlation bank does not fit a 250 um core.
      - serious
@@ -107,8 +108,9 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
      - serious
      - The always-on branch passes through two gate cells with their enables tied high. After the tree,
        each branch is delayed at its gate to the latest branch's mean latency (``flow/balance.tcl``).
-     - ``runs/cts_first.rst`` (the always-on branch was 290 ps early before balancing); the port-skew
-       figure of sign-off (not yet run)
+     - ``runs/cts_first.rst`` (the always-on branch was 290 ps early before balancing) and
+       ``runs/cts_r3.rst`` (now the latest branch, the others delayed about 125 ps to meet it); the
+       port-skew figure of sign-off is not yet made, because the block is not routed
    * - R15
      - Two 4 mW correlation banks side by side could pass 3% of static drop.
      - serious

@@ -254,6 +254,18 @@ their enables tied high (``u_icg_aon_root``, ``u_icg_aon``), so that its port re
 insertion delay as the gated units' registers. While the synchronized core reset is asserted, every gate is
 held open, so that the gated flops see the reset. scan_en opens every gate through its test-enable pin.
 
+The tree is built below each gate with BUFx12 at the root and BUFx4 to BUFx12 below, with clock wires
+estimated on M5 and no latency balancing by the tree builder. Each branch is then delayed at its gate to the
+latest branch's mean latency at SS, and each memory's clock gate is moved up its branch until the memory's
+clock pin lies nearest the register mean. The flow's sessions leave the enables of the two always-on gates
+open while they time the tree, because a tied enable blocks the rising edge in the timer, and tie them again
+before a database is written.
+
+After detailed routing, a timing ECO stage repairs setup and hold on the extracted wires at the base
+period. Port registers that miss setup from an input are clocked one leaf buffer later first, to bring them
+toward the mean arrival that the input budgets count from. Only new and resized cells move, and only the
+nets whose pins changed are routed again.
+
 Resets
 ------
 

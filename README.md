@@ -9,7 +9,7 @@ written in SystemVerilog and implemented with the project's own Yosys and OpenRO
 
 ![Block after the clock tree and global routing](runs/grt.png)
 
-*Run `grt_r1` (commit e9443f5): the block after scan, the clock tree and global routing, 340 x 340 um core.
+*Run `grt_r2` (commit 134ae7e): the block after scan, the clock tree and global routing, 344 x 345 um die.
 The grey bars are the nine SRAM macros (frame banks south-west, moment banks south-east, correlation and
 own-symbol banks north). Registers are coloured by unit: accumulators blue, solver red, regenerator green,
 replica orange, soft mapper purple, APB brown, input ports pink; other cells are light grey, because the
@@ -19,31 +19,33 @@ flat netlist keeps no unit in their names. Drawn by `scripts/layout_boxes.tcl` a
 ## Targets and results
 
 Figures come from the commit that the run names. Only the sign-off command's SIGNOFF PASS signs the block
-off, and no full sign-off run has been made yet, because the block is not routed.
+off. No full sign-off run has been made yet, because detailed routing has not finished on this block
+(see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | `signoff --only bench`, commit a588f2b |
+| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | CI at 134ae7e (`signoff --only bench`) |
 | Inter-pass gap | at most 1,000 cycles | 708 cycles | same |
-| Bench, eleven runs, bit-exact against the model | all pass | all pass | `signoff --only design,bench,coverage`, a588f2b |
-| Coverage, lines and branches | 90% each | 99.3% and 98.5% | same |
-| Mutants | 26 of 30 and 14 of 20 caught | pass, 28 and 16, 6 survivors (4 open) | `signoff --only mutants`, a588f2b |
-| No control output unknown after reset (four-state) | none | none | `make fourstate`, a588f2b |
+| Bench, eleven runs, bit-exact against the model | all pass | all pass | CI at 134ae7e |
+| Coverage, lines and branches | 90% each | 99.3% and 98.5% | `signoff --only coverage`, a588f2b; passes in CI at 134ae7e |
+| Mutants | 26 of 30 and 14 of 20 caught | pass, 6 survivors (4 open) | CI at 134ae7e |
+| No control output unknown after reset (four-state) | none | none | CI at 134ae7e |
 | Crossings | listed and structured | pass on the placed netlist before scan | `signoff --only crossings`, a588f2b |
-| Size | about 50,000 cells; ceiling 150,000 synthesized | 212,546 synthesized, 230,896 placed | `runs/taps.rst`, `runs/area.rst`, `place_r4` |
+| Size | about 50,000 cells; ceiling 150,000 synthesized | 212,546 synthesized, 230,896 placed, 243,551 after global routing | `runs/area.rst`, `place_r4`, `grt_r2` |
 | Tap count L | 6 to 10, nearest 50,000 cells | 6 | `runs/taps.rst` |
-| Full scan in 16 chains, one domain each | 16 chains | 15 of 1,760 or 1,761 flops (clk), 1 of 1,278 (pclk); shift simulation passes | `place_r4`, 5987289 |
-| Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | -23.4 ps on 391 endpoints: missed | `place_r4`, 5987289 |
+| Full scan in 16 chains, one domain each | 16 chains | 15 of 1,760 or 1,761 flops (clk), 1 of 1,278 (pclk); shift simulation passes after global routing | `place_r4`; `grt_r2` |
+| Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | -23.4 ps on 391 endpoints: missed | `place_r4`, repeated at 13cd937 |
 | Setup at 1.0395 ns after placement | at least 0 ps | +16.1 ps | same |
-| Setup at 1.0395 ns after the tree and global route | at least 0 ps | -56.7 ps after the tree, -82.0 ps after global route: missed | `cts_r2`, e9443f5 |
-| Hold at SS and FF after global route | at least 0 ps | -1.2 ps | same |
+| Setup at 1.0395 ns after the tree | at least 0 ps | -17.5 ps on three port registers: missed | `cts_r3`, 13cd937 |
+| Setup at 1.0395 ns after global routing | at least 0 ps | -51.4 ps: missed | `grt_r2`, 134ae7e |
+| Hold at SS and FF after global routing | at least 0 ps | -0.6 ps | same |
 | Global routing overflow | none | none (M2 30%, M3 31% used) | same |
-| SLVT share | at most 24% at the base | 3.7% after the tree | own figure, `cts_r2` |
-| Utilization | 52% | 50.2% after the tree | own figure, `cts_r2` |
-| Clock skew over every sink of clk | at most 80 ps | 208.1 ps (placement estimate, platform wire RC): missed | own figure, `cts_r2` |
+| SLVT share | at most 24% at the base | 5.38% | own figure on `grt_r2` |
+| Utilization | 52% | 50.09% | own figure on `grt_r2` |
+| Clock skew over every sink of clk | at most 80 ps | 211.0 ps (placement estimate): missed | own figure on `grt_r2` |
 | Standard-cell idle power | at most 15% of full load | 5.8% (estimate from RTL activity) | own figure, `cts_r2` |
 | Static IR drop per rail | at most 3% | 1.39% VDD, 1.53% VSS (estimate: macro power only, at the floorplan) | `floorplan_first` |
-| Port registers against the mean arrival, detailed routing, DRC, LVS, power, full sign-off | see the specification | not run: no routed database yet | |
+| Detailed routing, DRC, LVS, power, port registers against the mean arrival, full sign-off | see the specification | not made: detailed routing did not finish | `drt_r1` |
 
 ## What is closed and what is open
 
@@ -51,24 +53,35 @@ Closed: the specification (`doc/`), the bit-exact model, every unit at full size
 eleven runs that pass bit for bit, coverage and mutants in CI, the four-state reset run, the constraints
 in both modes, and the flow through synthesis, floorplan, power grid, scan insertion, placement, the
 clock tree and global routing, with a CI check of the floorplan and scan targets and a scan shift
-simulation through every chain.
+simulation through every chain. The stages after global routing (detailed routing, the timing ECO, fill
+and GDS) and `make signoff` are written, and sign-off's IR check is fed at the bump points
+(`signoff/power_sources.toml`, 49 points a rail on a 50 um pitch).
 
 Open:
+- Detailed routing has not finished. The first attempt was stopped by the machine's memory limit
+  (killed at 42 GB in the first pass, 51,334 violations after it in the second attempt), so the
+  ECO, fill, GDS, the full sign-off run in both modes, the figures at TT and FF, power, IR, DRC and LVS
+  are not made (`runs/drt_first.rst`).
 - The block is about four times the planned 50,000 cells and above the sign-off ceiling of 150,000
   synthesized cells (`signoff/pending`, `runs/area.rst`). The multipliers that one symbol per cycle needs
-  set the floor.
+  set the floor. The router's memory follows from the same size.
 - The 1.0 ns gate after placement misses by 23.4 ps with scan flops (`runs/place_r4.rst`).
-- After the clock tree the base period misses by 57 ps, and by 82 ps after global routing. The tree's
-  insertion delay, derated on the branches, costs most of it (`runs/cts_first.rst`).
-- Clock skew over every sink of clk misses 80 ps in the own estimate (208 ps).
-- Detailed routing, fill, GDS, the full sign-off run in both modes, the figures at TT and FF, the RTL
-  freeze and the outline are not done. `make signoff` is written but has not been run.
+- The base period misses by 17.5 ps after the tree and by 51.4 ps after global routing, on port
+  registers whose input logic is deep (`ext_first` and `smp_first` pass about twelve gates, because the
+  area mapping shares the counter's carry chain with the beat select) and which sit early in the
+  always-on branch (`runs/cts_r3.rst`, `runs/grt_r2.rst`). The ECO stage delays their clocks; the RTL
+  fix is not made.
+- Clock skew over every sink of clk misses 80 ps in the own estimate (211 ps), and the estimate disagrees
+  with the flow's branch means; the figure on extracted parasitics has not been made.
+- The RTL is not frozen and the outline is not fixed, because the port logic, the frame numbers below
+  and the size are still open. `scripts/outline.tcl` writes the outline and pin table once they are.
 - Three cases of the second review reading (a core reset alone can pair frames wrongly or leave the decoder
   waiting) need frame numbers on the streams and a first-sample marker on the residual port; they are
   listed in `signoff/pending` and `doc/design_review.rst`.
 - Four surviving mutants have no killing test yet (`doc/verification.rst`).
 - The requirements' 1.0 GHz ECO revision is not started.
-
+- CI takes about 47 minutes at four threads (the aim is 20), most of it in global placement and placement
+  of the full block.
 
 ## Running it
 
@@ -88,11 +101,13 @@ nothing, an illegal macro or an unconnected supply), runs `signoff run --early` 
 and checks the floorplan and scan targets on the legalized placement.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `ir`, `scan`, `global`, `stitch`, `place`, `cts`, `grt`,
-`drt`, `final` and `gds` (each stage saves a database under `build/pcc/` and reruns only when the content
+`drt`, `eco`, `final` and `gds` (each stage saves a database under `build/pcc/` and reruns only when the content
 of its inputs changes), `make figures` (the own figures on a database, `FIGURE_DB=...`), `make unit`,
 `make model` and `make signoff`, which rebuilds the block to GDS, runs the whole sign-off and then the own
 checks (four-state run, scan shift simulation, figures). `scripts/scan_shift/run.sh` runs the scan shift
-simulation on any database (`SCAN_DB=...`).
+simulation on any database (`SCAN_DB=...`). `make power-sources` writes the bump feed points from the power
+grid, `make power-sources-check` compares them with the committed file, and `make outline` writes the
+outline and pin table of the final database.
 
 ## Layout of the repository
 
