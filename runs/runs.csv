@@ -25,4 +25,6 @@ cts_r3,cts,1.0,-41.2,-2396.8,1.5,,,,,clean rebuild at 13cd937; no builder latenc
 cts_r3,cts,1.0395,-17.5,-39.8,1.5,,,,,same database at the base period; three port registers behind ext_first and smp_first fail
 grt_r2,grt,1.0,-75.1,-6142.4,-0.6,0,,,,no overflow; antenna repair finds no rule in the kit; bounded repair
 grt_r2,grt,1.0395,-51.4,-116.6,-0.6,0,,,,same database at the base period; worst paths start at ext_first
-drt_r1,drt (stopped),,,,,,51334,,,first attempt killed by the memory limit at 42 GB; second attempt at 6 threads left 51334 violations after the first pass and had not finished
+drt_r1,drt,,,,,,0,,,first attempt killed by the memory limit at 42 GB; second at 6 threads converged in 7 passes (51334 5574 3040 61 8 8 0) in 7256 s; 1372793 um; 0 antenna violations
+drt_r1,drt (extracted),1.0,-56.7,-767.3,-44.5,,0,,,routed database extracted with the kit's RC rules at the start of the ECO stage
+drt_r1,drt (extracted),1.0395,-33.0,-59.3,-44.5,,0,,,same database at the base period; hold TNS -7978.7 ps

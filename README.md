@@ -19,8 +19,8 @@ flat netlist keeps no unit in their names. Drawn by `scripts/layout_boxes.tcl` a
 ## Targets and results
 
 Figures come from the commit that the run names. Only the sign-off command's SIGNOFF PASS signs the block
-off. No full sign-off run has been made yet, because detailed routing has not finished on this block
-(see below).
+off. No full sign-off run has been made yet: the block was routed in detail late in this pass, and the
+timing ECO, fill, GDS and sign-off on it are still to come.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +45,8 @@ off. No full sign-off run has been made yet, because detailed routing has not fi
 | Clock skew over every sink of clk | at most 80 ps | 211.0 ps (placement estimate): missed | own figure on `grt_r2` |
 | Standard-cell idle power | at most 15% of full load | 5.8% (estimate from RTL activity) | own figure, `cts_r2` |
 | Static IR drop per rail | at most 3% | 1.39% VDD, 1.53% VSS (estimate: macro power only, at the floorplan) | `floorplan_first` |
-| Detailed routing, DRC, LVS, power, port registers against the mean arrival, full sign-off | see the specification | not made: detailed routing did not finish | `drt_r1` |
+| Detailed routing | no violation | 0 after 7 passes (51,334 after the first), 1,372,793 um, 0 antenna violations; router's own count | `drt_r1`, f3449d6 |
+| DRC, LVS, power, IR at the workload, port registers against the mean arrival, full sign-off in both modes | see the specification | not made | |
 
 ## What is closed and what is open
 
@@ -53,15 +54,14 @@ Closed: the specification (`doc/`), the bit-exact model, every unit at full size
 eleven runs that pass bit for bit, coverage and mutants in CI, the four-state reset run, the constraints
 in both modes, and the flow through synthesis, floorplan, power grid, scan insertion, placement, the
 clock tree and global routing, with a CI check of the floorplan and scan targets and a scan shift
-simulation through every chain. The stages after global routing (detailed routing, the timing ECO, fill
-and GDS) and `make signoff` are written, and sign-off's IR check is fed at the bump points
+simulation through every chain, and detailed routing without violations. The stages after it (the timing
+ECO, fill and GDS) and `make signoff` are written but not yet run to the end, and sign-off's IR check is fed at the bump points
 (`signoff/power_sources.toml`, 49 points a rail on a 50 um pitch).
 
 Open:
-- Detailed routing has not finished. The first attempt was stopped by the machine's memory limit
-  (killed at 42 GB in the first pass, 51,334 violations after it in the second attempt), so the
-  ECO, fill, GDS, the full sign-off run in both modes, the figures at TT and FF, power, IR, DRC and LVS
-  are not made (`runs/drt_first.rst`).
+- The block is routed in detail without violations (`runs/drt_first.rst`; the first attempt was killed at
+  the machine's memory limit of 47 GB, the router's peak is 42 GB). The timing ECO on it, fill, GDS, the
+  full sign-off run in both modes, the figures at TT and FF, power, IR, DRC and LVS are not made.
 - The block is about four times the planned 50,000 cells and above the sign-off ceiling of 150,000
   synthesized cells (`signoff/pending`, `runs/area.rst`). The multipliers that one symbol per cycle needs
   set the floor. The router's memory follows from the same size.
