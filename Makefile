@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn ir scan global stitch place cts grt drt eco final gds floorplan-check flow-ci clean
+.PHONY: synth floorplan pdn ir scan global stitch place cts grt drt rcx eco eco_route final gds floorplan-check flow-ci clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/config.tcl,RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,$(BUILD_DIR)/synth.v)
@@ -65,12 +65,19 @@ grt: cts
 drt: grt
 	$(call stage,drt,$(BUILD_DIR)/grt.stamp flow/drt.tcl $(SETTINGS),$(OPENROAD) flow/drt.tcl,$(BUILD_DIR)/drt.odb)
 
-eco: drt
-	$(call stage,eco,$(BUILD_DIR)/drt.stamp flow/eco.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco.tcl,$(BUILD_DIR)/eco.odb)
-	@cat $(BUILD_DIR)/eco_before.txt $(BUILD_DIR)/eco_report.txt
+rcx: drt
+	$(call stage,rcx,$(BUILD_DIR)/drt.stamp flow/rcx.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/rcx.tcl,$(BUILD_DIR)/drt.spef)
+	@cat $(BUILD_DIR)/rcx_report.txt
 
-final: eco
-	$(call stage,final,$(BUILD_DIR)/eco.stamp flow/final.tcl $(SETTINGS),$(OPENROAD) flow/final.tcl,$(BUILD_DIR)/final.odb)
+eco: rcx
+	$(call stage,eco,$(BUILD_DIR)/rcx.stamp flow/eco.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco.tcl,$(BUILD_DIR)/eco.odb)
+
+eco_route: eco
+	$(call stage,eco_route,$(BUILD_DIR)/eco.stamp flow/eco_route.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco_route.tcl,$(BUILD_DIR)/eco_route.odb)
+	@cat $(BUILD_DIR)/rcx_report.txt $(BUILD_DIR)/eco_report.txt
+
+final: eco_route
+	$(call stage,final,$(BUILD_DIR)/eco_route.stamp flow/final.tcl $(SETTINGS),$(OPENROAD) flow/final.tcl,$(BUILD_DIR)/final.odb)
 
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/final.stamp flow/gds.sh,flow/gds.sh,$(BUILD_DIR)/final.gds)

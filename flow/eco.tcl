@@ -6,14 +6,10 @@ set_dont_use [get_lib_cells $flow_dont_use]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Extract the routed wires at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/drt.spef
+# Read the extraction of the routed wires at each corner
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/drt.spef
 }
-report_periods $build_dir/eco_before.txt
 
 # Record each net's pins and each cell's master and place
 proc net_pins {} {
@@ -100,23 +96,5 @@ dict for {name pins} $after {
 puts "eco: [expr {[dict size $after] - [dict size $before]}] new nets, $touched nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 
-# Route the changed nets in detail
-set droute_iterations 20
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $build_dir/eco_violations.rpt \
-    -droute_end_iter $droute_iterations -verbose 1
-check_antennas -report_file $build_dir/eco_antennas.rpt
 tie_aon_enables
 write_db $build_dir/eco.odb
-float_aon_enables
-
-# Report the repaired database with fresh extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/eco.spef
-}
-report_periods $build_dir/eco_report.txt
-read_tree_constraints $base_period
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/eco_hold.rpt

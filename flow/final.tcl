@@ -1,10 +1,11 @@
 # PCC fill and final database
 source flow/config.tcl
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_route.odb
 
 # Fill the rows
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decap cells carry M1 obstructions that can break spacing to the routed M1 wires, so only the plain
+# fillers, which draw nothing but the rails, go in after routing.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
