@@ -75,7 +75,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/cases"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps",
