@@ -117,6 +117,7 @@ module pcc_tb;
   // run options
   string test_name;
   string case_root;
+  string bench_case_root;
   int unsigned seed;
   real period_ns;
   bit setup_done;
@@ -227,12 +228,12 @@ module pcc_tb;
     $fclose(fd);
   endtask
 
-  task automatic load_case(input int f, input string name);
+  task automatic load_case(input int f, input string root, input string name);
     string dir;
     string path;
     int bad;
     logic [47:0] entry;
-    dir = {case_root, "/", name, "/"};
+    dir = {root, "/", name, "/"};
     bad = 0;
 
     // read the configuration list
@@ -938,10 +939,8 @@ module pcc_tb;
   // ------------------------------------------------------------------
   // runs
 
-  // Run frames back to back, sources and sink never stalling, then leave the block idle.
-  task automatic run_workload();
-    logic [31:0] data;
-    decoder_wait = 0;
+  // Run the planned frames back to back, each set committed while the frame before runs.
+  task automatic run_frames();
     start_frame(0);
     wait_commit_taken();
     for (int f = 0; f < plan_count; f++) begin
@@ -956,6 +955,13 @@ module pcc_tb;
       frame_done(f);
       if (f + 1 < plan_count) wait_commit_taken();
     end
+  endtask
+
+  // Run frames with sources and sink that never stall, then leave the block idle.
+  task automatic run_workload();
+    logic [31:0] data;
+    decoder_wait = 0;
+    run_frames();
     frame_figures(0, plan_count - 1);
     gap_figure();
 
@@ -984,15 +990,9 @@ module pcc_tb;
     gap_figure();
   endtask
 
-  // One clean frame.
-  task automatic run_single();
-    start_frame(0);
-    wait_commit_taken();
-    apb_write(A_CTRL, 32'h0, 1'b0);
-    commit(1'b0);
-    wait_residuals(0, 1, 10);
-    check_seq_used(0);
-    frame_done(0);
+  // Clean frames back to back.
+  task automatic run_clean();
+    run_frames();
     gap_figure();
   endtask
 
@@ -1548,10 +1548,12 @@ module pcc_tb;
     // read the options
     test_name = "workload";
     case_root = "tests/cases";
+    bench_case_root = "tb/cases";
     seed = 1;
     period_ns = 1.0395;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("bench_cases=%s", bench_case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     for (int i = 0; i < 8; i++) rng[i] = (seed + 1) * 32'h9E37_79B9 + (i + 1) * 32'h85EB_CA6B;
@@ -1559,40 +1561,42 @@ module pcc_tb;
 
     // choose the frames of the run
     if (test_name == "workload") begin
-      load_case(0, "qpsk0");
-      load_case(1, "psk8_0");
-      load_case(2, "qpsk1");
+      load_case(0, case_root, "qpsk0");
+      load_case(1, case_root, "psk8_0");
+      load_case(2, case_root, "qpsk1");
       plan_count = 3;
     end else if (test_name == "stalls") begin
-      load_case(0, seed % 2 == 1 ? "qpsk1" : "psk8_0");
+      load_case(0, case_root, seed % 2 == 1 ? "qpsk1" : "psk8_0");
       plan_count = 1;
     end else if (test_name == "apb") begin
-      load_case(0, "qpsk0");
-      load_case(1, "psk8_0");
+      load_case(0, case_root, "qpsk0");
+      load_case(1, case_root, "psk8_0");
       plan_count = 2;
     end else if (test_name == "core_reset") begin
-      for (int f = 0; f < 4; f++) load_case(f, "qpsk0");
+      for (int f = 0; f < 4; f++) load_case(f, case_root, "qpsk0");
       plan_count = 4;
     end else if (test_name == "apb_reset") begin
-      load_case(0, "psk8_0");
+      load_case(0, case_root, "psk8_0");
       plan_count = 1;
     end else if (test_name == "both_resets") begin
-      load_case(0, "qpsk1");
-      load_case(1, "qpsk1");
+      load_case(0, case_root, "qpsk1");
+      load_case(1, case_root, "qpsk1");
       plan_count = 2;
     end else if (test_name == "reset_min" || test_name == "xprop") begin
-      load_case(0, "qpsk0");
+      load_case(0, case_root, "qpsk0");
       plan_count = 1;
     end else if (test_name == "test_mode") begin
-      load_case(0, "qpsk0");
-      load_case(1, "qpsk0");
+      load_case(0, case_root, "qpsk0");
+      load_case(1, case_root, "qpsk0");
       plan_count = 2;
     end else if (test_name == "edges") begin
-      load_case(0, "edge0");
-      plan_count = 1;
+      load_case(0, case_root, "edge0");
+      load_case(1, case_root, "qpsk0");
+      plan_count = 2;
     end else if (test_name == "zseg") begin
-      load_case(0, "zseg0");
-      plan_count = 1;
+      load_case(0, case_root, "zseg0");
+      load_case(1, bench_case_root, "scaled0");
+      plan_count = 2;
     end else begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
@@ -1613,7 +1617,7 @@ module pcc_tb;
     else if (test_name == "reset_min") run_reset_min();
     else if (test_name == "xprop") run_xprop();
     else if (test_name == "test_mode") run_test_mode();
-    else run_single();
+    else run_clean();
 
     // report
     note($sformatf("%0d samples, %0d extrinsics accepted, %0d residuals checked, %0d mismatches",
