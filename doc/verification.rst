@@ -4,7 +4,9 @@ Verification
 The block is verified at its ports by one self-checking testbench, ``tb/pcc_tb.sv``, written from
 :doc:`interface` and this specification and not from the RTL. It instantiates ``pcc`` once as ``dut``,
 drives it only through its ports and never looks inside it. Expected data come from the bit-exact
-reference model in ``model/``, which writes one folder per frame under ``tests/cases/``. The SRAM macros
+reference model in ``model/``, which writes one folder per frame under ``tests/cases/``. The case
+``scaled0`` needs extrinsics that the model's own generator does not make, so ``tb/gen_cases.py`` builds it
+with the same model into ``tb/cases/`` and checks that it has the property it was made for. The SRAM macros
 are simulated with the project's behavioural models in ``tb/models/``.
 
 Testbench
@@ -134,12 +136,14 @@ Each run is chosen by ``+test``. The runs in ``design.json`` are the sign-off se
        together, after which nothing is reported and a commit is taken
      - R8
    * - ``+test=edges``
-     - edge0
-     - a strong own carrier at both ends of the frame, every residual checked
+     - edge0, qpsk0
+     - a strong own carrier at both ends of the frame, every residual checked, then the weaker qpsk0
+       straight after it, whose first solve must not depend on the frame before
      - R1
    * - ``+test=zseg``
-     - zseg0
-     - a segment of zero power, CLAMP and CLAMPED checked
+     - zseg0, scaled0
+     - a segment of zero power, CLAMP and CLAMPED checked, then scaled0, whose decoder scales its
+       extrinsics by 0.4, so that \|g\|^2 V_s sets every weight of passes 2 and 3
      - R11
    * - ``+test=test_mode``
      - qpsk0 twice
@@ -149,7 +153,8 @@ Each run is chosen by ``+test``. The runs in ``design.json`` are the sign-off se
        test mode sets no interrupt, and the second frame runs in functional mode and is checked in full
      - R6
 
-``+cases=DIR`` reads the case folders from another place.
+``+cases=DIR`` reads the model's case folders from another place, and ``+bench_cases=DIR`` those of
+``tb/gen_cases.py``.
 
 Other checks
 ------------
@@ -208,16 +213,23 @@ the repository root, build with Verilator and pass the plusargs of one run:
    build/tb/obj/pcc_tb +test=workload +period_ns=1.0395
 
 The Verilator build of the whole block takes about ten minutes on two threads. The eleven runs then take
-about 8 s together.
+about 9 s together.
+
+To rebuild ``scaled0`` after a change of the model, run ``python3 tb/gen_cases.py``. It ends with
+``gen_cases: PASS`` only if the gain estimate is within 10% and \|g\|^2 V_s exceeds P_s in every segment
+of passes 2 and 3. With the extrinsics left unscaled (scale 1.0) it ends in ``gen_cases: FAIL (2)``,
+because P_s then sets the weights of 11 segments in pass 2 and 12 in pass 3.
 
 For the four-state run, use ``make fourstate``.
 
 Surviving mutants
 -----------------
 
-The mutation check of ``signoff`` leaves six survivors. Each was run again on the mutated build that the
-check makes (``+signoff_mutant=N``), with the sign-off runs and with ``+test=stalls`` at seeds 3 to 12. Only
-one of them changes anything that the bench can see, and that change is in timing alone.
+The mutation check of ``signoff`` leaves four survivors. Three of them cannot change any port or any state
+that is read, as the arguments below show, and the fourth changes only the length of each gap. Each was
+also run on the mutated build that the check makes (``+signoff_mutant=N``), with the eleven sign-off runs
+and with ``+test=stalls`` at seeds 3 to 8, and its logs were compared with the design's. The progress
+lines carry their time to the nanosecond.
 
 .. list-table::
    :header-rows: 1
@@ -226,52 +238,99 @@ one of them changes anything that the bench can see, and that change is in timin
    * - Number
      - Mutant
      - Finding
-   * - 6
-     - ``rtl/pcc_ingress.sv`` line 176, bit 4 of the beat count stuck at 0 in the edge-register write enable
-     - Not visible at any port. The compare that is hit is the one with beat 0, so beat 16 also writes
-       slot 0 of the edge register. That slot holds s[-16] to s[-13], and the regenerator never reads a
-       symbol below s[-10] (:doc:`regen`), so no output can change.
-   * - 95
-     - ``rtl/pcc_accum.sv`` line 657, ``!rw_complex`` stuck at 0 in the reweight advance
-     - Timing only. A real entry of a reweight then takes two cycles instead of one. The workload gives
-       ``frame_cycles`` 89,148 instead of 89,124 and ``gap_cycles`` 716 instead of 708, with every
-       residual and result unchanged. The specification bounds these figures (91,000 and 1,000) and does
-       not fix them to the cycle, so the bench does not pin them, and the mutant is left standing.
    * - 1
-     - ``rtl/pcc_solver.sv`` line 419, address bit 2 of ``beat_valid`` inverted in the destination hazard
-     - Open. Residuals, results and all figures equal the design's in every run. No test found.
-   * - 91
-     - ``rtl/pcc_replica.sv`` line 102, ``sample_take`` inverted for ``pair_vb``
-     - Open, with the same evidence. The soft-symbol variance appears to be steady around each take,
-       because the regenerated and soft-symbol streams are aligned inside the block and port stalls do
-       not move one against the other. This was not shown.
-   * - 105
-     - ``rtl/pcc_solver.sv`` line 761, a constant in the ``scan_live`` logic of the diagonal scan
-     - Open, with the same evidence. No run was found in which madd sums are still in the write port when
-       a solve starts.
+     - ``rtl/pcc_solver.sv`` line 419, ``beat_valid[2]`` read for ``beat_valid[6]`` in the destination
+       term of the hazard check
+     - Equivalent. Every multiply operation sends its real and its imaginary beat in consecutive cycles,
+       with the same kind and entry. Only the loading beat travels alone, and the check skips it. A valid
+       beat at age 6 therefore always has its partner at age 5 or 7, which raises the same hazard, so the
+       term of age 6 adds nothing. The mutated term differs only when age 6 is empty and age 2 is not.
+       Age 6 then holds the fields of the operation that was next six cycles earlier and sent no beat.
+       If that was a held multiply operation, it has issued since, because the beat at age 2 is its own
+       or a later one's, and its beats at ages 1 to 5 already hold any operation on its entry. If it was
+       a pivot reciprocal (entry k, k) or an x load (entry j, L+1), no later operation of the solve
+       writes that entry. The issue of every operation is therefore unchanged. The logs equal the
+       design's in every run.
+   * - 6
+     - ``rtl/pcc_ingress.sv`` line 176, bit 4 of the beat count stuck at 0 in the write enable of
+       edge-register slot 0
+     - Equivalent. Beat 16 also writes slot 0, which holds s[-16] to s[-13]. The regenerator loads its
+       window with s[-10] to s[-3] at ``sweep_start`` and then steps upwards from s[-2] (:doc:`regen`,
+       Own-symbol fetch), and the slot has no other reader. The logs equal the design's in every run.
+   * - 95
+     - ``rtl/pcc_accum.sv`` line 662, ``!rw_complex`` stuck at 0 in the reweight advance
+     - Timing only. A real entry of a reweight job takes two cycles instead of one. Every residual,
+       result and status word is unchanged, each gap is 8 cycles longer (``gap_cycles`` 716 instead of
+       708), and the workload's ``frame_cycles`` is 89,148 instead of 89,124. The schedule that this
+       breaks, one cycle for each real entry, is specified at the madd port of the accumulators
+       (:doc:`accum`, Order on the madd port and Reweight time), which the bench cannot see. At the
+       block's ports the specification bounds a gap at 1,000 cycles and a frame at 91,000 but fixes
+       neither to the cycle, and :doc:`solver` gives the reweighting, drain and restart around the solve
+       only as about 120 cycles. A check of 708 would turn a measurement into a requirement, so the
+       bench has none. The accumulators' unit testbench would be the place for the madd schedule, but
+       the mutation check runs only benches of the top ``pcc``. The longer jobs also stay within the
+       weight deadline (:doc:`accum`, Weight timing) in the workload run, where the decoder answers at
+       once and the weights therefore arrive as late as the ports allow.
    * - 108
-     - ``rtl/pcc_solver.sv`` line 953, ``write_imag`` stuck at 1
-     - Open, with the same evidence. A complex entry has its imaginary part written right after the real
-       one, and the hazard check holds readers until both are written, so only the unused imaginary part
-       of a real entry is likely to change. This was not shown.
+     - ``rtl/pcc_solver.sv`` line 953, ``write_imag`` stuck at 1 during a solve
+     - Equivalent. The real beat of an operation also writes its result into the imaginary part of the
+       same entry, in the same bits (the low 26, and the high copy wherever the real beat writes it).
+       The imaginary beat of that operation is written one cycle later in every case and overwrites
+       exactly those bits, so the entry is wrong for one cycle only, while that beat is at age 9. In that
+       cycle the hazard check holds every operation that reads or writes the entry. The destination read
+       serves a beat whose operation passed the same check while the entry's beats were in flight, and
+       the normalization, the output stage and the madd path read the matrix only while no beat is in
+       flight. A reset or clear in that cycle zeroes the entry in both designs. The logs equal the
+       design's in every run.
+   * - 91
+     - ``rtl/pcc_replica.sv`` line 102, ``sample_take`` inverted as the load condition of ``pair_vb``
+     - Caught by ``+test=zseg``. The register now loads in every cycle but a take, so it keeps the
+       value of the cycle before. The aligned soft-waveform stream changes at the take, so V_s sums vb
+       of pairs 256s-1 to 256s+254 instead of 256s to 256s+255. This shows only where \|g\|^2 V_s sets a
+       weight, and P_s sets every weight of the five model cases. In scaled0 \|g\|^2 V_s exceeds P_s by a
+       factor of 1.56 or more in every segment, and the run fails from frame 1, pass 3, sample 3 on
+       (25 errors, the final taps among them).
+   * - 105
+     - ``rtl/pcc_solver.sv`` line 761, the state compare of the scan arm in the ``scan_live`` logic,
+       which now tests for IDLE
+     - Caught by ``+test=edges``. ``scan_live`` is no longer cleared when a solve starts, so the first
+       compare of the scan takes in the stale ``scan_value``, the raw r_rr of the previous solve. The
+       normalization exponent moves when that r_rr is longer than every diagonal of the new matrix.
+       After a reset the register is 0, and within a frame of the model cases the R_aa diagonals and, in
+       a transfer, R_bb are always at least as long. Across frames it happens: the final solve of edge0
+       has a 41-bit r_rr and the first solve of qpsk0 a largest diagonal of 40 bits. With qpsk0 straight
+       after edge0 the run fails from frame 1, pass 1, sample 7 on (24 errors).
 
 Status
 ------
 
-All ten runs pass against the RTL under ``signoff run signoff/pcc.toml --only lock,design,bench`` at
-commit d570217, which reports ``bench_frame_cycles`` 89,124 and ``bench_gap_cycles`` 708. An earlier
-failure of the workload and apb runs, in which a frame that followed another started its initial
-estimate on a half-loaded frame memory, was a design fault in the sequencer and is fixed.
+With the two new frames, ``signoff run signoff/pcc.toml --only lock,design,bench --out build/signoff/bench``
+at commit 8696bc6 passes with the same figures as before, and the eleven runs take 8.5 s of simulation
+together:
 
-The bench is unchanged by the review of the surviving mutants, because no stimulus was found that kills
-any of them. ``signoff run signoff/pcc.toml --only lock,design,bench`` passes again (lock, design, and
-all ten runs of bench in 90 s) with the same figures. ``signoff run signoff/pcc.toml --only mutants``
-passes in 356 s with the same six survivors (1, 6, 91, 95, 105 and 108). `Surviving mutants`_ gives
-what each one changes. Survivors 1, 91, 105 and 108 are still open.
+.. code-block:: text
 
-Eleven runs pass under ``signoff run signoff/pcc.toml --only design,bench,coverage`` with the same figures,
-and coverage is 99.3% of lines and 98.5% of branches. ``--only mutants`` passes with the same six
-survivors (28 of 30 and 16 of 20 caught).
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 105 s
+   figures: bench_frame_cycles=89124 bench_gap_cycles=708 bench_idle_start_ns=2.804e+05 bench_idle_end_ns=2.8664e+05
+
+``signoff run signoff/pcc.toml --only mutants --out build/signoff/mutants`` on the same commit catches 91
+and 105 and leaves 1, 6, 95 and 108. It prints the first line below, and its report gives the two items
+after it. Before the change the same check caught 28 of 30 and 16 of 20.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 797 s
+   all       93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 2 set aside)
+   control   90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+
+An earlier failure of the workload and apb runs, in which a frame that followed another started its
+initial estimate on a half-loaded frame memory, was a design fault in the sequencer and is fixed.
+
+Coverage was last measured before the two frames were added, under
+``signoff run signoff/pcc.toml --only design,bench,coverage``, at 99.3% of lines and 98.5% of branches.
+It was not run again.
 
 Still not reached by any run: the saturation guards of ``pcc_regen_rotate`` (lines 88 to 97),
 ``pcc_replica`` (461, 462, 559), ``pcc_softmap_halfband`` (162), ``pcc_softmap_map`` (260), ``pcc_solver``
