@@ -328,9 +328,13 @@ after it. Before the change the same check caught 28 of 30 and 16 of 20.
 An earlier failure of the workload and apb runs, in which a frame that followed another started its
 initial estimate on a half-loaded frame memory, was a design fault in the sequencer and is fixed.
 
-Coverage was last measured before the two frames were added, under
-``signoff run signoff/pcc.toml --only design,bench,coverage``, at 99.3% of lines and 98.5% of branches.
-It was not run again.
+``signoff run signoff/pcc.toml --only coverage --out build/signoff/coverage`` at commit 8eec51c passes
+with 99.276% of lines (2,744 of 2,764) and 98.496% of branches (1,375 of 1,396), the same as before the
+two frames were added, and leaves the same points unreached.
+
+.. code-block:: text
+
+   PASS  coverage     4 of 4 items passed, 149 s
 
 Still not reached by any run: the saturation guards of ``pcc_regen_rotate`` (lines 88 to 97),
 ``pcc_replica`` (461, 462, 559), ``pcc_softmap_halfband`` (162), ``pcc_softmap_map`` (260), ``pcc_solver``
