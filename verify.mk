@@ -19,7 +19,9 @@ cases-check:
 	@mkdir -p $(BUILD_DIR)
 	python3 model/gen.py --out $(BUILD_DIR)/cases
 	diff -r -q tests/cases $(BUILD_DIR)/cases
-	@echo "cases-check: tests/cases matches the model"
+	python3 tb/gen_cases.py --out $(BUILD_DIR)/tb_cases
+	diff -r -q tb/cases $(BUILD_DIR)/tb_cases
+	@echo "cases-check: tests/cases and tb/cases match their generators"
 
 # Run every unit bench
 unit:
