@@ -76,8 +76,12 @@ eco_route: eco
 	$(call stage,eco_route,$(BUILD_DIR)/eco.stamp flow/eco_route.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco_route.tcl,$(BUILD_DIR)/eco_route.odb)
 	@cat $(BUILD_DIR)/rcx_report.txt $(BUILD_DIR)/eco_report.txt
 
-final: eco_route
-	$(call stage,final,$(BUILD_DIR)/eco_route.stamp flow/final.tcl $(SETTINGS),$(OPENROAD) flow/final.tcl,$(BUILD_DIR)/final.odb)
+# Take the final database from detailed routing until the ECO's routing stage completes
+# That stage stops on a pin without an access point (DRT-1231) on a net that the ECO did not change.
+FINAL_SOURCE ?= drt
+export FINAL_SOURCE
+final: $(FINAL_SOURCE)
+	$(call stage,final,$(BUILD_DIR)/$(FINAL_SOURCE).stamp flow/final.tcl $(SETTINGS),$(OPENROAD) flow/final.tcl,$(BUILD_DIR)/final.odb)
 
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/final.stamp flow/gds.sh,flow/gds.sh,$(BUILD_DIR)/final.gds)

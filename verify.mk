@@ -77,11 +77,12 @@ outline: final
 	OUTLINE_OUT=doc/outline.csv $(OPENROAD) scripts/outline.tcl
 
 # Run the project's own checks on the final database
-# The figures read the extraction of the ECO stage, whose wires the final database keeps unchanged.
-own-checks: gds
+# The figures read the extraction of the routed database that the final one fills, whose wires it keeps.
+FINAL_SPEF = $(BUILD_DIR)/$(if $(filter drt,$(FINAL_SOURCE)),drt,eco).spef
+own-checks: gds rcx
 	$(MAKE) fourstate
 	SCAN_DB=$(BUILD_DIR)/final.odb bash scripts/scan_shift/run.sh
-	$(MAKE) figures FIGURE_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/eco.spef
+	$(MAKE) figures FIGURE_DB=$(BUILD_DIR)/final.odb SPEF=$(FINAL_SPEF)
 
 # Rebuild the block to GDS and run the whole sign-off and the own checks
 # The own checks run whatever the verdict, and the target then fails with sign-off's status.
