@@ -109,9 +109,14 @@ b_i (g_i + g_q) on the first half of a sample, and the second forms g_q (b_i + b
 and g_i (b_q - b_i) on the second. The unit therefore holds 3H + 2 multipliers (11 at L = 6, 14 at
 L = 8).
 
-Each multiplier splits its sample operand into a six-bit digit and a signed top digit, forms the two
-partial products in one stage and adds them in the next. A lane adds its H products in a tree with one
-two-input level a stage. Its last level also adds the lane's first-half sum on the second half, so the
+Each multiplier forms one row per bit of its sample operand and reduces the rows, with a constant row
+for the sign bits, to three rows in carry-save adders in one stage. The next stage adds the three rows
+into the product, split into a lower and an upper slice of about half the word, the upper slice formed
+for both carries. A lane adds its H products in a tree with one two-input level a stage. The levels
+below the last one add in slices of 8 bits, each slice formed for both carries into it, and so do the
+gain add and the power accumulator. No such stage holds a carry chain longer than 16 bits. The slices
+carry the ``keep`` attribute, because logic optimization would otherwise fold them back into one carry
+chain. Its last level also adds the lane's first-half sum on the second half, so the
 lane holds the full sum of a sample once the second half has passed. A single stage then forms S_i
 and S_q, and S_i goes on while S_q waits one cycle, so the stages after it handle one component a
 cycle, I first.
@@ -124,7 +129,7 @@ cycle, I first.
    * - 1
      - operands (delay-line entries, coefficients, gain operands, r)
    * - 2
-     - partial products
+     - three rows of each product
    * - 3
      - products, and g (x) b of the first half
    * - 4 to 3 + T

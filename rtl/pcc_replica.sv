@@ -306,7 +306,11 @@ module pcc_replica
   );
 
   // Add each lane in a tree, one level a stage. The last level adds the first half of the sample
-  // on the second half, so a lane holds the full sum once the second half has passed.
+  // on the second half, so a lane holds the full sum once the second half has passed. The other
+  // levels add in slices of SLICE_BITS, each slice formed for both carries into it and kept apart
+  // from logic optimization, which would otherwise fold the slices back into one carry chain.
+  localparam int SLICE_BITS = 8;
+
   logic signed [33:0] lane_total [3];
 
   for (genvar lane = 0; lane < 3; lane++) begin : lane_tree
@@ -339,10 +343,41 @@ module pcc_replica
 
         assign lane_total[lane] = total;
       end else begin : inner
+        localparam int SLICES = (WIDTH + 1 + SLICE_BITS - 1) / SLICE_BITS;
+
         for (genvar i = 0; i < NODES; i++) begin : node
           if (2 * i + 1 < COUNT) begin : add
+            logic [WIDTH:0]  left;
+            logic [WIDTH:0]  right;
+            logic [WIDTH:0]  sum;
+            logic [SLICES:1] carry;
+
+            assign left = (WIDTH + 1)'(node_in[2*i]);
+            assign right = (WIDTH + 1)'(node_in[2*i+1]);
+
+            for (genvar k = 0; k < SLICES; k++) begin : g_slice
+              localparam int LSB = k * SLICE_BITS;
+              localparam int MSB = LSB + SLICE_BITS - 1 < WIDTH ? LSB + SLICE_BITS - 1 : WIDTH;
+              localparam int BITS = MSB - LSB + 1;
+
+              (* keep *) logic [BITS:0] plain;
+
+              assign plain = (BITS + 1)'(left[MSB:LSB]) + (BITS + 1)'(right[MSB:LSB]);
+
+              if (k == 0) begin : g_first
+                assign sum[MSB:LSB] = plain[BITS-1:0];
+                assign carry[k+1] = plain[BITS];
+              end else begin : g_select
+                (* keep *) logic [BITS+1:0] plus_one;
+
+                assign plus_one = (BITS + 2)'({left[MSB:LSB], 1'b1}) + (BITS + 2)'({right[MSB:LSB], 1'b1});
+                assign sum[MSB:LSB] = carry[k] ? plus_one[BITS:1] : plain[BITS-1:0];
+                assign carry[k+1] = carry[k] ? plus_one[BITS+1] : plain[BITS];
+              end
+            end
+
             always_ff @(posedge clk) begin
-              node_out[i] <= node_in[2*i] + node_in[2*i+1];
+              node_out[i] <= sum;
             end
           end else begin : pass
             always_ff @(posedge clk) begin
@@ -412,13 +447,32 @@ module pcc_replica
   logic signed [PRODUCT_BITS-1:0] gain_plain_hold;
   logic signed [PRODUCT_BITS-1:0] gain_total;
   logic signed [16:0]             gain_pipe [PROD_STAGE+1:DIFF_STAGE+1];
+  logic        [PRODUCT_BITS-1:0] gain_left;
+  logic        [PRODUCT_BITS-1:0] gain_right;
+  logic                           gain_subtract;
 
-  always_comb begin
-    if (step_half[PROD_STAGE]) begin
-      gain_total = gain_plain_hold + gain_mixed_product;
-    end else begin
-      gain_total = gain_plain_product - gain_mixed_product;
-    end
+  // Add or subtract in slices like the tree, the subtraction as the inverted operand plus one.
+  localparam int GAIN_SLICES = (PRODUCT_BITS + SLICE_BITS - 1) / SLICE_BITS;
+
+  logic [GAIN_SLICES:0] gain_carry;
+
+  assign gain_subtract = !step_half[PROD_STAGE];
+  assign gain_left = gain_subtract ? gain_plain_product : gain_plain_hold;
+  assign gain_right = gain_subtract ? ~gain_mixed_product : gain_mixed_product;
+  assign gain_carry[0] = gain_subtract;
+
+  for (genvar k = 0; k < GAIN_SLICES; k++) begin : g_gain_slice
+    localparam int LSB = k * SLICE_BITS;
+    localparam int MSB = LSB + SLICE_BITS - 1 < PRODUCT_BITS - 1 ? LSB + SLICE_BITS - 1 : PRODUCT_BITS - 1;
+    localparam int BITS = MSB - LSB + 1;
+
+    (* keep *) logic [BITS:0]   plain;
+    (* keep *) logic [BITS+1:0] plus_one;
+
+    assign plain = (BITS + 1)'(gain_left[MSB:LSB]) + (BITS + 1)'(gain_right[MSB:LSB]);
+    assign plus_one = (BITS + 2)'({gain_left[MSB:LSB], 1'b1}) + (BITS + 2)'({gain_right[MSB:LSB], 1'b1});
+    assign gain_total[MSB:LSB] = gain_carry[k] ? plus_one[BITS:1] : plain[BITS-1:0];
+    assign gain_carry[k+1] = gain_carry[k] ? plus_one[BITS+1] : plain[BITS];
   end
 
   always_ff @(posedge clk) begin
@@ -502,12 +556,35 @@ module pcc_replica
   );
 
   // Accumulate the segment power in 40 bits with a sticky carry. The terms are never negative, so
-  // the first carry out marks a sum of at least 2^40 and the result saturates.
-  logic [40:0] power_sum;
-  logic [39:0] power_acc;
-  logic        power_over;
+  // the first carry out marks a sum of at least 2^40 and the result saturates. The add works in
+  // slices like the tree.
+  localparam int POWER_SLICES = 40 / SLICE_BITS;
 
-  assign power_sum = {1'b0, power_acc} + {1'b0, square};
+  logic [40:0]             power_sum;
+  logic [39:0]             power_acc;
+  logic                    power_over;
+  logic [POWER_SLICES:1]   power_carry;
+
+  for (genvar k = 0; k < POWER_SLICES; k++) begin : g_power_slice
+    localparam int LSB = k * SLICE_BITS;
+
+    (* keep *) logic [SLICE_BITS:0] plain;
+
+    assign plain = (SLICE_BITS + 1)'(power_acc[LSB+:SLICE_BITS]) + (SLICE_BITS + 1)'(square[LSB+:SLICE_BITS]);
+
+    if (k == 0) begin : g_first
+      assign power_sum[LSB+:SLICE_BITS] = plain[SLICE_BITS-1:0];
+      assign power_carry[k+1] = plain[SLICE_BITS];
+    end else begin : g_select
+      (* keep *) logic [SLICE_BITS+1:0] plus_one;
+
+      assign plus_one = (SLICE_BITS + 2)'({power_acc[LSB+:SLICE_BITS], 1'b1}) + (SLICE_BITS + 2)'({square[LSB+:SLICE_BITS], 1'b1});
+      assign power_sum[LSB+:SLICE_BITS] = power_carry[k] ? plus_one[SLICE_BITS:1] : plain[SLICE_BITS-1:0];
+      assign power_carry[k+1] = power_carry[k] ? plus_one[SLICE_BITS+1] : plain[SLICE_BITS];
+    end
+  end
+
+  assign power_sum[40] = power_carry[POWER_SLICES];
 
   always_ff @(posedge clk) begin
     if (control_valid[SQUARE_STAGE]) begin
