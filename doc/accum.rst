@@ -143,13 +143,23 @@ and their sums are never read.
 A lane has four pipeline stages:
 
 #. The operands are selected and registered.
-#. Each 12 by 13 product is formed as two half products, the second factor split
-   into its low 6 bits (unsigned) and its high 7 bits (signed). A square lane
-   splits x_i and x_q the same way.
-#. The halves are joined and the re and im terms are formed and registered (with
-   vb << 12 in the two R_bb lanes).
+#. Each 12 by 13 product is formed as 13 rows, one per bit of the second factor,
+   and the rows of each term are reduced to three in six levels of carry-save
+   adders. re takes the rows of k1 and k3, im those of k1 and the inverted rows
+   of k2. A square lane does the same with the 24 rows of x_i^2 and x_q^2 and the
+   row of vb << 12 in the two R_bb lanes.
+#. The three rows are added into the re and im terms (26 bits, or 25 bits
+   unsigned in a square lane). The add is split into a lower and an upper slice
+   of about 13 bits, and the upper slice is formed for both carries.
 #. The term is added into the selected accumulator through one adder that both
-   accumulators share.
+   accumulators share. The adder works in three slices of 11 bits, the upper two
+   formed for both carries into them. Lanes that sum conj(y) x subtract im here.
+
+Each row keeps the inverse of its sign bit in place of a sign extension, and one
+constant row per term restores the sum. No stage holds a carry chain longer than
+14 bits, so the three arithmetic stages have about the same depth. The slices of
+each add carry the ``keep`` attribute, because logic optimization would otherwise
+fold them back into one carry chain as long as the word.
 
 The first product of each accumulator in a segment overwrites it, so the
 accumulators are never cleared.
@@ -242,9 +252,10 @@ before it is needed and the reads never hold up the entries.
 
 The entry is picked in one cycle (the 32-bit mantissa from the word pair, or the
 two XFER lane sums) and registered. The next cycle forms R, the stored value
-m << e_s or the 35-bit sum of the two lanes. R is multiplied by the weight in one
-real multiplier (35 by 16, split into four 35 by 4 parts that are added in the
-following stage):
+m << e_s or the 35-bit sum of the two lanes (added in 7-bit slices, each formed for
+both carries). R is multiplied by the weight in one real multiplier (35 by 16). Its
+first stage reduces one row per weight bit to three rows in carry-save adders, and
+the following stage adds them in 8-bit slices formed for both carries:
 
     contribution = (R · wt_mant) >>> wt_shift
 

@@ -856,13 +856,43 @@ module pcc_accum
     end
   end
 
-  // add the two transfer lanes or restore the stored value
+  // Add the two transfer lanes in slices of 7 bits, each upper slice formed for both carries into
+  // it. The slices carry a keep attribute, because logic optimization would otherwise fold them
+  // back into one carry chain.
+  logic [34:0] pair_left;
+  logic [34:0] pair_right;
+  logic [34:0] pair_sum;
+  logic [4:1]  pair_carry;
+
+  assign pair_left = 35'(pick_even);
+  assign pair_right = 35'(pick_odd);
+
+  for (genvar k = 0; k < 5; k++) begin : g_pair_slice
+    (* keep *) logic [7:0] plain;
+
+    assign plain = 8'(pair_left[7*k+:7]) + 8'(pair_right[7*k+:7]);
+
+    if (k == 0) begin : g_first
+      assign pair_sum[6:0] = plain[6:0];
+      assign pair_carry[1] = plain[7];
+    end else begin : g_select
+      (* keep *) logic [8:0] plus_one;
+
+      assign plus_one = {pair_left[7*k+:7], 1'b1} + {pair_right[7*k+:7], 1'b1};
+      assign pair_sum[7*k+:7] = pair_carry[k] ? plus_one[7:1] : plain[6:0];
+      if (k < 4) begin : g_carry
+        assign pair_carry[k+1] = pair_carry[k] ? plus_one[8] : plain[7];
+      end
+    end
+  end
+
+  // take the pair sum or restore the stored value
   always_ff @(posedge clk) begin
     ent_imag <= pick_imag;
     ent_last <= pick_last;
     ent_row <= pick_row;
     ent_col <= pick_col;
-    if (pick_xfer) ent_value <= 35'(pick_even) + 35'(pick_odd);
+    if (pick_xfer) ent_value <= pair_sum;
     else ent_value <= 35'(pick_mant) <<< rw_exp;
   end
 

@@ -26,30 +26,15 @@ module pcc_accum_lane #(
   logic signed [11:0] op_y_i;
   logic signed [12:0] op_y_d;
   logic signed [12:0] op_y_s;
-  logic signed [6:0]  low_1;
-  logic signed [6:0]  low_2;
-  logic signed [6:0]  low_3;
-  logic signed [6:0]  high_1;
-  logic signed [6:0]  high_2;
-  logic signed [6:0]  high_3;
-  logic signed [18:0] part_1_low;
-  logic signed [18:0] part_1_high;
-  logic signed [18:0] part_2_low;
-  logic signed [18:0] part_2_high;
-  logic signed [18:0] part_3_low;
-  logic signed [18:0] part_3_high;
-  logic signed [25:0] prod_1;
-  logic signed [25:0] prod_2;
-  logic signed [25:0] prod_3;
-  logic signed [25:0] im_plus;
-  logic signed [25:0] im_minus;
-  logic signed [25:0] term_re;
-  logic signed [25:0] term_im;
+  logic        [25:0] row_1 [13];
+  logic        [25:0] row_2 [13];
+  logic        [25:0] row_3 [13];
+  logic        [25:0] level [2][6][18];
+  logic        [25:0] part [2][3];
   logic               part_valid;
   logic               part_first;
   logic               part_select;
-  logic               swap_plus;
-  logic               swap_minus;
+  logic               swap_part;
   logic               re_first;
   logic               re_select;
   logic               re_load0;
@@ -58,12 +43,47 @@ module pcc_accum_lane #(
   logic               im_select;
   logic               im_load0;
   logic               im_load1;
-  logic signed [32:0] sum0_re;
-  logic signed [32:0] sum0_im;
-  logic signed [32:0] sum1_re;
-  logic signed [32:0] sum1_im;
-  logic signed [32:0] base_re;
-  logic signed [32:0] base_im;
+  logic               im_negate;
+  logic        [32:0] sum0 [2];
+  logic        [32:0] sum1 [2];
+
+  // Form the rows of a signed 12 by 13 product, one row per bit of the second factor. Each row
+  // keeps the inverse of its sign bit in place of a sign extension, and the constant
+  // -2^24 + 2^12 + 2^11 restores the sum.
+  function automatic void product_rows(input logic [11:0] x, input logic [12:0] y, output logic [25:0] rows [13]);
+    for (int j = 0; j < 12; j++) begin
+      rows[j] = 26'({~(x[11] & y[j]), x[10:0] & {11{y[j]}}}) << j;
+    end
+    rows[12] = 26'({x[11] & y[12], ~(x[10:0] & {11{y[12]}})}) << 12;
+  endfunction
+
+  // Add three rows into a sum row and a carry row.
+  function automatic logic [51:0] compress(logic [25:0] x, logic [25:0] y, logic [25:0] z);
+    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
+
+  // Reduce 27 rows to three in six levels, 27, 18, 12, 8, 6, 4 and 3 rows.
+  function automatic void reduce_rows(input logic [25:0] rows [27], output logic [25:0] tree [6][18]);
+    for (int g = 0; g < 9; g++) begin
+      {tree[0][2*g+1], tree[0][2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
+    for (int g = 0; g < 6; g++) begin
+      {tree[1][2*g+1], tree[1][2*g]} = compress(tree[0][3*g], tree[0][3*g+1], tree[0][3*g+2]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      {tree[2][2*g+1], tree[2][2*g]} = compress(tree[1][3*g], tree[1][3*g+1], tree[1][3*g+2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {tree[3][2*g+1], tree[3][2*g]} = compress(tree[2][3*g], tree[2][3*g+1], tree[2][3*g+2]);
+    end
+    tree[3][4] = tree[2][6];
+    tree[3][5] = tree[2][7];
+    for (int g = 0; g < 2; g++) begin
+      {tree[4][2*g+1], tree[4][2*g]} = compress(tree[3][3*g], tree[3][3*g+1], tree[3][3*g+2]);
+    end
+    {tree[5][1], tree[5][0]} = compress(tree[4][0], tree[4][1], tree[4][2]);
+    tree[5][2] = tree[4][3];
+  endfunction
 
   // register operands
   always_ff @(posedge clk) begin
@@ -75,22 +95,33 @@ module pcc_accum_lane #(
     op_y_s <= y_s;
   end
 
-  // split the second factor of each product into 6 low and 7 high bits
-  assign low_1 = {1'b0, op_x_d[5:0]};
-  assign low_2 = {1'b0, op_y_d[5:0]};
-  assign low_3 = {1'b0, op_y_s[5:0]};
-  assign high_1 = op_x_d[12:6];
-  assign high_2 = op_y_d[12:6];
-  assign high_3 = op_y_s[12:6];
+  // Reduce both terms to three rows each. re adds the rows of k1 and k3 with their two
+  // constants (2^25 + 2^13 + 2^12 modulo 2^26). im adds k1 and the inverted rows of k2, and
+  // the 13 units that the inversion drops.
+  always_comb begin
+    logic [25:0] re_rows [27];
+    logic [25:0] im_rows [27];
+    product_rows(op_y_i, op_x_d, row_1);
+    product_rows(op_x_i, op_y_d, row_2);
+    product_rows(op_x_q, op_y_s, row_3);
+    for (int j = 0; j < 13; j++) begin
+      re_rows[j] = row_1[j];
+      re_rows[13+j] = row_3[j];
+      im_rows[j] = row_1[j];
+      im_rows[13+j] = ~row_2[j];
+    end
+    re_rows[26] = 26'h200_3000;
+    im_rows[26] = 26'd13;
+    reduce_rows(re_rows, level[0]);
+    reduce_rows(im_rows, level[1]);
+  end
 
-  // form the half products
   always_ff @(posedge clk) begin
-    part_1_low <= 19'(op_y_i * low_1);
-    part_1_high <= 19'(op_y_i * high_1);
-    part_2_low <= 19'(op_x_i * low_2);
-    part_2_high <= 19'(op_x_i * high_2);
-    part_3_low <= 19'(op_x_q * low_3);
-    part_3_high <= 19'(op_x_q * high_3);
+    for (int t = 0; t < 2; t++) begin
+      for (int r = 0; r < 3; r++) begin
+        part[t][r] <= level[t][5][r];
+      end
+    end
   end
 
   // Hold one copy of every control per register group. The copies carry a
@@ -101,23 +132,7 @@ module pcc_accum_lane #(
     part_valid <= op_valid;
     part_first <= op_first;
     part_select <= op_select;
-    swap_plus <= init_mode && (op_select ? SWAP1 : SWAP0);
-    swap_minus <= init_mode && (op_select ? SWAP1 : SWAP0);
-  end
-
-  // join the halves and form the real and imaginary terms
-  assign prod_1 = (26'(part_1_high) <<< 6) + 26'(part_1_low);
-  assign prod_2 = (26'(part_2_high) <<< 6) + 26'(part_2_low);
-  assign prod_3 = (26'(part_3_high) <<< 6) + 26'(part_3_low);
-
-  // Swap the imaginary terms for sums that are formed as conj(y) x to reuse a
-  // fixed x operand, so the lane accumulates the conjugate back.
-  assign im_plus = swap_plus ? prod_2 : prod_1;
-  assign im_minus = swap_minus ? prod_1 : prod_2;
-
-  always_ff @(posedge clk) begin
-    term_re <= prod_1 + prod_3;
-    term_im <= im_plus - im_minus;
+    swap_part <= init_mode && (op_select ? SWAP1 : SWAP0);
   end
 
   (* keep *)
@@ -130,24 +145,74 @@ module pcc_accum_lane #(
     im_select <= part_select;
     im_load0 <= part_valid && !part_select;
     im_load1 <= part_valid && part_select;
+    im_negate <= swap_part;
   end
 
-  // accumulate into the selected accumulator through one shared adder
-  assign base_re = re_first ? 33'sd0 : (re_select ? sum1_re : sum0_re);
-  assign base_im = im_first ? 33'sd0 : (im_select ? sum1_im : sum0_im);
+  // Add up and accumulate re (index 0) and im (index 1). Each carry-propagate add is cut into
+  // slices, and the upper slices are formed for both carries into them. The slices carry a keep
+  // attribute, because logic optimization would otherwise fold them back into one long carry
+  // chain. Sums that are formed as conj(y) x to reuse a fixed x operand subtract im, so the lane
+  // accumulates the conjugate back.
+  for (genvar t = 0; t < 2; t++) begin : g_term
+    logic [25:0] row_sum;
+    logic [25:0] row_carry;
+    logic [25:0] term;
+    logic        first;
+    logic        select;
+    logic        load0;
+    logic        load1;
+    logic        negate;
+    logic [32:0] base;
+    logic [32:0] operand;
+    logic        middle_out;
+    logic [32:0] next;
 
-  always_ff @(posedge clk) begin
-    if (re_load0) sum0_re <= base_re + 33'(term_re);
-    if (re_load1) sum1_re <= base_re + 33'(term_re);
-    if (im_load0) sum0_im <= base_im + 33'(term_im);
-    if (im_load1) sum1_im <= base_im + 33'(term_im);
+    (* keep *) logic [13:0] term_low;
+    (* keep *) logic [12:0] term_high;
+    (* keep *) logic [13:0] term_high_carry;
+    (* keep *) logic [12:0] low;
+    (* keep *) logic [11:0] middle;
+    (* keep *) logic [12:0] middle_carry;
+    (* keep *) logic [10:0] high;
+    (* keep *) logic [11:0] high_carry;
+
+    // add the three rows in two slices of 13 bits
+    assign {row_carry, row_sum} = compress(part[t][0], part[t][1], part[t][2]);
+    assign term_low = 14'(row_sum[12:0]) + 14'(row_carry[12:0]);
+    assign term_high = row_sum[25:13] + row_carry[25:13];
+    assign term_high_carry = {row_sum[25:13], 1'b1} + {row_carry[25:13], 1'b1};
+
+    always_ff @(posedge clk) begin
+      term <= {term_low[13] ? term_high_carry[13:1] : term_high, term_low[12:0]};
+    end
+
+    // add the term into the selected accumulator in three slices of 11 bits
+    assign first = t == 0 ? re_first : im_first;
+    assign select = t == 0 ? re_select : im_select;
+    assign load0 = t == 0 ? re_load0 : im_load0;
+    assign load1 = t == 0 ? re_load1 : im_load1;
+    assign negate = t == 1 && im_negate;
+    assign base = first ? 33'd0 : (select ? sum1[t] : sum0[t]);
+    assign operand = 33'($signed(term ^ {26{negate}}));
+    assign low = 13'({base[10:0], 1'b1}) + 13'({operand[10:0], negate});
+    assign middle = 12'(base[21:11]) + 12'(operand[21:11]);
+    assign middle_carry = 13'({base[21:11], 1'b1}) + 13'({operand[21:11], 1'b1});
+    assign high = base[32:22] + operand[32:22];
+    assign high_carry = {base[32:22], 1'b1} + {operand[32:22], 1'b1};
+    assign middle_out = low[12] ? middle_carry[12] : middle[11];
+    assign next = {middle_out ? high_carry[11:1] : high, low[12] ? middle_carry[11:1] : middle[10:0], low[11:1]};
+
+    always_ff @(posedge clk) begin
+      if (load0) sum0[t] <= next;
+      if (load1) sum1[t] <= next;
+    end
   end
 
   // Read a real part of -2^32 as +2^32. The sums lie in -2^32 + 1 .. 2^32,
   // so 33 bits hold them modulo 2^33 and only this pattern needs a fix.
-  assign acc0_re = {sum0_re[32] && sum0_re[31:0] != 32'd0, sum0_re};
-  assign acc1_re = {sum1_re[32] && sum1_re[31:0] != 32'd0, sum1_re};
-  assign acc0_im = 34'(sum0_im);
-  assign acc1_im = 34'(sum1_im);
+  assign acc0_re = {sum0[0][32] && sum0[0][31:0] != 32'd0, sum0[0]};
+  assign acc1_re = {sum1[0][32] && sum1[0][31:0] != 32'd0, sum1[0]};
+  assign acc0_im = 34'($signed(sum0[1]));
+  assign acc1_im = 34'($signed(sum1[1]));
 
 endmodule

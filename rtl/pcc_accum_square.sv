@@ -16,16 +16,13 @@ module pcc_accum_square #(
   logic signed [11:0] op_x_i;
   logic signed [11:0] op_x_q;
   logic        [11:0] op_extra;
-  logic signed [6:0]  low_i;
-  logic signed [6:0]  low_q;
-  logic signed [5:0]  high_i;
-  logic signed [5:0]  high_q;
-  logic signed [18:0] part_i_low;
-  logic signed [18:0] part_i_high;
-  logic signed [18:0] part_q_low;
-  logic signed [18:0] part_q_high;
-  logic        [11:0] part_extra;
-  logic        [32:0] term;
+  logic        [24:0] row_i [12];
+  logic        [24:0] row_q [12];
+  logic        [24:0] level [6][18];
+  logic        [24:0] part [3];
+  logic        [24:0] row_sum;
+  logic        [24:0] row_carry;
+  logic        [24:0] term;
   logic               part_valid;
   logic               part_first;
   logic               part_select;
@@ -36,6 +33,32 @@ module pcc_accum_square #(
   logic        [32:0] sum0;
   logic        [32:0] sum1;
   logic        [32:0] base;
+  logic               middle_out;
+  logic        [32:0] next;
+
+  (* keep *) logic [13:0] term_low;
+  (* keep *) logic [11:0] term_high;
+  (* keep *) logic [12:0] term_high_carry;
+  (* keep *) logic [11:0] low;
+  (* keep *) logic [11:0] middle;
+  (* keep *) logic [12:0] middle_carry;
+  (* keep *) logic [10:0] high;
+  (* keep *) logic [11:0] high_carry;
+
+  // Form the rows of the square of a signed 12-bit value, one row per bit. Each row keeps the
+  // inverse of its sign bit in place of a sign extension, and the constant -2^23 + 2^12
+  // restores the sum.
+  function automatic void square_rows(input logic [11:0] x, output logic [24:0] rows [12]);
+    for (int j = 0; j < 11; j++) begin
+      rows[j] = 25'({~(x[11] & x[j]), x[10:0] & {11{x[j]}}}) << j;
+    end
+    rows[11] = 25'({x[11], ~(x[10:0] & {11{x[11]}})}) << 11;
+  endfunction
+
+  // Add three rows into a sum row and a carry row.
+  function automatic logic [49:0] compress(logic [24:0] x, logic [24:0] y, logic [24:0] z);
+    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
 
   // register operands
   always_ff @(posedge clk) begin
@@ -44,18 +67,46 @@ module pcc_accum_square #(
     op_extra <= HAS_EXTRA ? extra : 12'd0;
   end
 
-  // square each component as x (64 high + low)
-  assign low_i = {1'b0, op_x_i[5:0]};
-  assign low_q = {1'b0, op_x_q[5:0]};
-  assign high_i = op_x_i[11:6];
-  assign high_q = op_x_q[11:6];
+  // Reduce the 24 rows of both squares, the extra term and the constants of both squares
+  // (2^24 + 2^13 modulo 2^25) to three rows in six levels. The term is below 2^25, so 25 bits
+  // hold it exactly.
+  always_comb begin
+    logic [24:0] rows [26];
+    square_rows(op_x_i, row_i);
+    square_rows(op_x_q, row_q);
+    for (int j = 0; j < 12; j++) begin
+      rows[j] = row_i[j];
+      rows[12+j] = row_q[j];
+    end
+    rows[24] = 25'(op_extra) << 12;
+    rows[25] = 25'h100_2000;
+    for (int g = 0; g < 8; g++) begin
+      {level[0][2*g+1], level[0][2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
+    level[0][16] = rows[24];
+    level[0][17] = rows[25];
+    for (int g = 0; g < 6; g++) begin
+      {level[1][2*g+1], level[1][2*g]} = compress(level[0][3*g], level[0][3*g+1], level[0][3*g+2]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      {level[2][2*g+1], level[2][2*g]} = compress(level[1][3*g], level[1][3*g+1], level[1][3*g+2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {level[3][2*g+1], level[3][2*g]} = compress(level[2][3*g], level[2][3*g+1], level[2][3*g+2]);
+    end
+    level[3][4] = level[2][6];
+    level[3][5] = level[2][7];
+    for (int g = 0; g < 2; g++) begin
+      {level[4][2*g+1], level[4][2*g]} = compress(level[3][3*g], level[3][3*g+1], level[3][3*g+2]);
+    end
+    {level[5][1], level[5][0]} = compress(level[4][0], level[4][1], level[4][2]);
+    level[5][2] = level[4][3];
+  end
 
   always_ff @(posedge clk) begin
-    part_i_low <= 19'(op_x_i * low_i);
-    part_i_high <= 19'(op_x_i * high_i);
-    part_q_low <= 19'(op_x_q * low_q);
-    part_q_high <= 19'(op_x_q * high_q);
-    part_extra <= op_extra;
+    for (int r = 0; r < 3; r++) begin
+      part[r] <= level[5][r];
+    end
   end
 
   // keep one control copy per register group, see pcc_accum_lane
@@ -66,10 +117,16 @@ module pcc_accum_square #(
     part_select <= op_select;
   end
 
-  // join the halves, each square is at most 2^22
+  // Add the three rows in a lower slice of 13 bits and an upper slice of 12 bits formed for
+  // both carries. The slices carry a keep attribute, because logic optimization would
+  // otherwise fold them back into one long carry chain.
+  assign {row_carry, row_sum} = compress(part[0], part[1], part[2]);
+  assign term_low = 14'(row_sum[12:0]) + 14'(row_carry[12:0]);
+  assign term_high = row_sum[24:13] + row_carry[24:13];
+  assign term_high_carry = {row_sum[24:13], 1'b1} + {row_carry[24:13], 1'b1};
+
   always_ff @(posedge clk) begin
-    term <= 33'((34'(part_i_high) <<< 6) + 34'(part_i_low) + (34'(part_q_high) <<< 6) + 34'(part_q_low))
-            + (HAS_EXTRA ? {9'd0, part_extra, 12'd0} : 33'd0);
+    term <= {term_low[13] ? term_high_carry[12:1] : term_high, term_low[12:0]};
   end
 
   (* keep *)
@@ -80,12 +137,20 @@ module pcc_accum_square #(
     acc_load1 <= part_valid && part_select;
   end
 
-  // accumulate unsigned, a lane sum stays below 2^33
+  // Accumulate unsigned in three slices of 11 bits, the upper two formed for both carries. A
+  // lane sum stays below 2^33.
   assign base = acc_first ? 33'd0 : (acc_select ? sum1 : sum0);
+  assign low = 12'(base[10:0]) + 12'(term[10:0]);
+  assign middle = 12'(base[21:11]) + 12'(term[21:11]);
+  assign middle_carry = 13'({base[21:11], 1'b1}) + 13'({term[21:11], 1'b1});
+  assign high = base[32:22] + 11'(term[24:22]);
+  assign high_carry = {base[32:22], 1'b1} + {8'd0, term[24:22], 1'b1};
+  assign middle_out = low[11] ? middle_carry[12] : middle[11];
+  assign next = {middle_out ? high_carry[11:1] : high, low[11] ? middle_carry[11:1] : middle[10:0], low[10:0]};
 
   always_ff @(posedge clk) begin
-    if (acc_load0) sum0 <= base + term;
-    if (acc_load1) sum1 <= base + term;
+    if (acc_load0) sum0 <= next;
+    if (acc_load1) sum1 <= next;
   end
 
   assign acc0 = {1'b0, sum0};
