@@ -112,9 +112,9 @@ L = 8).
 Each multiplier forms one row per bit of its sample operand and reduces the rows, with a constant row
 for the sign bits, to three rows in carry-save adders in one stage. The next stage adds the three rows
 into the product, split into a lower and an upper slice of about half the word, the upper slice formed
-for both carries. A lane adds its H products in a tree with one two-input level a stage. The levels
-below the last one add in slices of 8 bits, each slice formed for both carries into it, and so do the
-gain add and the power accumulator. No such stage holds a carry chain longer than 16 bits. The slices
+for both carries. A lane adds its H products in a tree with one two-input level a stage. Every level
+adds in slices of 8 bits, each slice formed for both carries into it, and so do the gain add and the
+power accumulator. The last level first compresses the lane sum and its two words into two words. No such stage holds a carry chain longer than 16 bits. The slices
 carry the ``keep`` attribute, because logic optimization would otherwise fold them back into one carry
 chain. Its last level also adds the lane's first-half sum on the second half, so the
 lane holds the full sum of a sample once the second half has passed. A single stage then forms S_i

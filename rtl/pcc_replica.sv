@@ -306,9 +306,10 @@ module pcc_replica
   );
 
   // Add each lane in a tree, one level a stage. The last level adds the first half of the sample
-  // on the second half, so a lane holds the full sum once the second half has passed. The other
-  // levels add in slices of SLICE_BITS, each slice formed for both carries into it and kept apart
-  // from logic optimization, which would otherwise fold the slices back into one carry chain.
+  // on the second half, so a lane holds the full sum once the second half has passed; it first
+  // compresses its three words into two. Every level adds in slices of SLICE_BITS, each slice
+  // formed for both carries into it and kept apart from logic optimization, which would otherwise
+  // fold the slices back into one carry chain.
   localparam int SLICE_BITS = 8;
 
   logic signed [33:0] lane_total [3];
@@ -318,6 +319,9 @@ module pcc_replica
       localparam int COUNT = (HALF + (1 << level) - 1) >> level;
       localparam int NODES = (COUNT + 1) >> 1;
       localparam int WIDTH = PRODUCT_BITS + level;
+      localparam bit LAST = level == LEVELS - 1;
+      localparam int ADD_BITS = LAST ? 34 : WIDTH + 1;
+      localparam int SLICES = (ADD_BITS + SLICE_BITS - 1) / SLICE_BITS;
 
       logic signed [WIDTH-1:0] node_in [COUNT];
       logic signed [WIDTH:0]   node_out [NODES];
@@ -330,59 +334,62 @@ module pcc_replica
         end
       end
 
-      if (level == LEVELS - 1) begin : last
-        logic signed [33:0] total;
+      for (genvar i = 0; i < NODES; i++) begin : node
+        if (2 * i + 1 < COUNT) begin : add
+          logic [ADD_BITS-1:0] left;
+          logic [ADD_BITS-1:0] right;
+          logic [ADD_BITS-1:0] sum;
+          logic [SLICES:1]     carry;
 
-        always_ff @(posedge clk) begin
-          if (step_half[LANE_STAGE-1]) begin
-            total <= total + 34'(node_in[0]) + 34'(node_in[1]);
-          end else begin
-            total <= 34'(node_in[0]) + 34'(node_in[1]);
-          end
-        end
+          if (LAST) begin : g_total
+            logic signed [33:0] total;
+            logic        [33:0] base;
+            logic        [33:0] word0;
+            logic        [33:0] word1;
 
-        assign lane_total[lane] = total;
-      end else begin : inner
-        localparam int SLICES = (WIDTH + 1 + SLICE_BITS - 1) / SLICE_BITS;
+            assign base = step_half[LANE_STAGE-1] ? total : 34'd0;
+            assign word0 = 34'(node_in[0]);
+            assign word1 = 34'(node_in[1]);
+            assign left = base ^ word0 ^ word1;
+            assign right = ((base & word0) | (base & word1) | (word0 & word1)) << 1;
 
-        for (genvar i = 0; i < NODES; i++) begin : node
-          if (2 * i + 1 < COUNT) begin : add
-            logic [WIDTH:0]  left;
-            logic [WIDTH:0]  right;
-            logic [WIDTH:0]  sum;
-            logic [SLICES:1] carry;
-
-            assign left = (WIDTH + 1)'(node_in[2*i]);
-            assign right = (WIDTH + 1)'(node_in[2*i+1]);
-
-            for (genvar k = 0; k < SLICES; k++) begin : g_slice
-              localparam int LSB = k * SLICE_BITS;
-              localparam int MSB = LSB + SLICE_BITS - 1 < WIDTH ? LSB + SLICE_BITS - 1 : WIDTH;
-              localparam int BITS = MSB - LSB + 1;
-
-              (* keep *) logic [BITS:0] plain;
-
-              assign plain = (BITS + 1)'(left[MSB:LSB]) + (BITS + 1)'(right[MSB:LSB]);
-
-              if (k == 0) begin : g_first
-                assign sum[MSB:LSB] = plain[BITS-1:0];
-                assign carry[k+1] = plain[BITS];
-              end else begin : g_select
-                (* keep *) logic [BITS+1:0] plus_one;
-
-                assign plus_one = (BITS + 2)'({left[MSB:LSB], 1'b1}) + (BITS + 2)'({right[MSB:LSB], 1'b1});
-                assign sum[MSB:LSB] = carry[k] ? plus_one[BITS:1] : plain[BITS-1:0];
-                assign carry[k+1] = carry[k] ? plus_one[BITS+1] : plain[BITS];
-              end
+            always_ff @(posedge clk) begin
+              total <= sum;
             end
+
+            assign lane_total[lane] = total;
+          end else begin : g_pair
+            assign left = ADD_BITS'(node_in[2*i]);
+            assign right = ADD_BITS'(node_in[2*i+1]);
 
             always_ff @(posedge clk) begin
               node_out[i] <= sum;
             end
-          end else begin : pass
-            always_ff @(posedge clk) begin
-              node_out[i] <= node_in[2*i];
+          end
+
+          for (genvar k = 0; k < SLICES; k++) begin : g_slice
+            localparam int LSB = k * SLICE_BITS;
+            localparam int MSB = LSB + SLICE_BITS < ADD_BITS ? LSB + SLICE_BITS - 1 : ADD_BITS - 1;
+            localparam int BITS = MSB - LSB + 1;
+
+            (* keep *) logic [BITS:0] plain;
+
+            assign plain = (BITS + 1)'(left[MSB:LSB]) + (BITS + 1)'(right[MSB:LSB]);
+
+            if (k == 0) begin : g_first
+              assign sum[MSB:LSB] = plain[BITS-1:0];
+              assign carry[k+1] = plain[BITS];
+            end else begin : g_select
+              (* keep *) logic [BITS+1:0] plus_one;
+
+              assign plus_one = (BITS + 2)'({left[MSB:LSB], 1'b1}) + (BITS + 2)'({right[MSB:LSB], 1'b1});
+              assign sum[MSB:LSB] = carry[k] ? plus_one[BITS:1] : plain[BITS-1:0];
+              assign carry[k+1] = carry[k] ? plus_one[BITS+1] : plain[BITS];
             end
+          end
+        end else begin : pass
+          always_ff @(posedge clk) begin
+            node_out[i] <= node_in[2*i];
           end
         end
       end
