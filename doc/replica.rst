@@ -114,7 +114,9 @@ for the sign bits, to three rows in carry-save adders in one stage. The next sta
 into the product, split into a lower and an upper slice of about half the word, the upper slice formed
 for both carries. A lane adds its H products in a tree with one two-input level a stage. Every level
 adds in slices of 8 bits, each slice formed for both carries into it, and so do the gain add and the
-power accumulator. The last level first compresses the lane sum and its two words into two words. No such stage holds a carry chain longer than 16 bits. The slices
+power accumulator. The last level first compresses the lane sum and its two words into two words.
+It reads the lane sum from a second register that is loaded one cycle ahead with the sum or with zero
+for a first half, so the half select does not stand in front of the add. No such stage holds a carry chain longer than 16 bits. The slices
 carry the ``keep`` attribute, because logic optimization would otherwise fold them back into one carry
 chain. Its last level also adds the lane's first-half sum on the second half, so the
 lane holds the full sum of a sample once the second half has passed. A single stage then forms S_i

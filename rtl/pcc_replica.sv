@@ -347,14 +347,16 @@ module pcc_replica
             logic        [33:0] word0;
             logic        [33:0] word1;
 
-            assign base = step_half[LANE_STAGE-1] ? total : 34'd0;
             assign word0 = 34'(node_in[0]);
             assign word1 = 34'(node_in[1]);
             assign left = base ^ word0 ^ word1;
             assign right = ((base & word0) | (base & word1) | (word0 & word1)) << 1;
 
+            // Keep a copy of the sum that is already cleared for a first half, selected by the
+            // step half that the next cycle will see, so that the select is not in front of the add.
             always_ff @(posedge clk) begin
               total <= sum;
+              base <= step_half[LANE_STAGE-2] ? sum : 34'd0;
             end
 
             assign lane_total[lane] = total;
