@@ -29,8 +29,6 @@ module pcc_accum_lane #(
   logic        [25:0] row_1 [13];
   logic        [25:0] row_2 [13];
   logic        [25:0] row_3 [13];
-  logic        [25:0] level [2][6][18];
-  logic        [25:0] part [2][3];
   logic               part_valid;
   logic               part_first;
   logic               part_select;
@@ -47,14 +45,14 @@ module pcc_accum_lane #(
   logic        [32:0] sum0 [2];
   logic        [32:0] sum1 [2];
 
-  // Form the rows of a signed 12 by 13 product, one row per bit of the second factor. Each row
+  // Form row j of a signed 12 by 13 product, one row per bit of the second factor. Each row
   // keeps the inverse of its sign bit in place of a sign extension, and the constant
   // -2^24 + 2^12 + 2^11 restores the sum.
-  function automatic void product_rows(input logic [11:0] x, input logic [12:0] y, output logic [25:0] rows [13]);
-    for (int j = 0; j < 12; j++) begin
-      rows[j] = 26'({~(x[11] & y[j]), x[10:0] & {11{y[j]}}}) << j;
+  function automatic logic [25:0] product_row(logic [11:0] x, logic [12:0] y, int j);
+    if (j < 12) begin
+      return 26'({~(x[11] & y[j]), x[10:0] & {11{y[j]}}}) << j;
     end
-    rows[12] = 26'({x[11] & y[12], ~(x[10:0] & {11{y[12]}})}) << 12;
+    return 26'({x[11] & y[12], ~(x[10:0] & {11{y[12]}})}) << 12;
   endfunction
 
   // Add three rows into a sum row and a carry row.
@@ -62,27 +60,14 @@ module pcc_accum_lane #(
     return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
   endfunction
 
-  // Reduce 27 rows to three in six levels, 27, 18, 12, 8, 6, 4 and 3 rows.
-  function automatic void reduce_rows(input logic [25:0] rows [27], output logic [25:0] tree [6][18]);
-    for (int g = 0; g < 9; g++) begin
-      {tree[0][2*g+1], tree[0][2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+  // Count the rows left of 27 after a number of compressor levels.
+  function automatic int rows_after(int levels);
+    int count;
+    count = 27;
+    for (int l = 0; l < levels; l++) begin
+      count = 2 * (count / 3) + count % 3;
     end
-    for (int g = 0; g < 6; g++) begin
-      {tree[1][2*g+1], tree[1][2*g]} = compress(tree[0][3*g], tree[0][3*g+1], tree[0][3*g+2]);
-    end
-    for (int g = 0; g < 4; g++) begin
-      {tree[2][2*g+1], tree[2][2*g]} = compress(tree[1][3*g], tree[1][3*g+1], tree[1][3*g+2]);
-    end
-    for (int g = 0; g < 2; g++) begin
-      {tree[3][2*g+1], tree[3][2*g]} = compress(tree[2][3*g], tree[2][3*g+1], tree[2][3*g+2]);
-    end
-    tree[3][4] = tree[2][6];
-    tree[3][5] = tree[2][7];
-    for (int g = 0; g < 2; g++) begin
-      {tree[4][2*g+1], tree[4][2*g]} = compress(tree[3][3*g], tree[3][3*g+1], tree[3][3*g+2]);
-    end
-    {tree[5][1], tree[5][0]} = compress(tree[4][0], tree[4][1], tree[4][2]);
-    tree[5][2] = tree[4][3];
+    return count;
   endfunction
 
   // register operands
@@ -95,31 +80,44 @@ module pcc_accum_lane #(
     op_y_s <= y_s;
   end
 
-  // Reduce both terms to three rows each. re adds the rows of k1 and k3 with their two
-  // constants (2^25 + 2^13 + 2^12 modulo 2^26). im adds k1 and the inverted rows of k2, and
-  // the 13 units that the inversion drops.
-  always_comb begin
-    logic [25:0] re_rows [27];
-    logic [25:0] im_rows [27];
-    product_rows(op_y_i, op_x_d, row_1);
-    product_rows(op_x_i, op_y_d, row_2);
-    product_rows(op_x_q, op_y_s, row_3);
-    for (int j = 0; j < 13; j++) begin
-      re_rows[j] = row_1[j];
-      re_rows[13+j] = row_3[j];
-      im_rows[j] = row_1[j];
-      im_rows[13+j] = ~row_2[j];
-    end
-    re_rows[26] = 26'h200_3000;
-    im_rows[26] = 26'd13;
-    reduce_rows(re_rows, level[0]);
-    reduce_rows(im_rows, level[1]);
+  for (genvar j = 0; j < 13; j++) begin : g_row
+    assign row_1[j] = product_row(op_y_i, op_x_d, j);
+    assign row_2[j] = product_row(op_x_i, op_y_d, j);
+    assign row_3[j] = product_row(op_x_q, op_y_s, j);
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 2; t++) begin
+  // Reduce both terms to three rows each in six levels. re (index 0) adds the rows of k1 and k3
+  // with their two constants (2^25 + 2^13 + 2^12 modulo 2^26). im (index 1) adds k1 and the
+  // inverted rows of k2, and the 13 units that the inversion drops.
+  for (genvar t = 0; t < 2; t++) begin : g_tree
+    logic [25:0] part [3];
+
+    for (genvar l = 0; l <= 6; l++) begin : g_level
+      localparam int COUNT = rows_after(l);
+
+      logic [25:0] row [COUNT];
+
+      if (l == 0) begin : g_rows
+        for (genvar j = 0; j < 13; j++) begin : g_row
+          assign row[j] = row_1[j];
+          assign row[13+j] = t == 0 ? row_3[j] : ~row_2[j];
+        end
+        assign row[26] = t == 0 ? 26'h200_3000 : 26'd13;
+      end else begin : g_reduce
+        localparam int PREVIOUS = rows_after(l - 1);
+
+        for (genvar g = 0; g < PREVIOUS / 3; g++) begin : g_group
+          assign {row[2*g+1], row[2*g]} = compress(g_level[l-1].row[3*g], g_level[l-1].row[3*g+1], g_level[l-1].row[3*g+2]);
+        end
+        for (genvar r = 0; r < PREVIOUS % 3; r++) begin : g_pass
+          assign row[2*(PREVIOUS/3)+r] = g_level[l-1].row[3*(PREVIOUS/3)+r];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
       for (int r = 0; r < 3; r++) begin
-        part[t][r] <= level[t][5][r];
+        part[r] <= g_level[6].row[r];
       end
     end
   end
@@ -177,7 +175,7 @@ module pcc_accum_lane #(
     (* keep *) logic [11:0] high_carry;
 
     // add the three rows in two slices of 13 bits
-    assign {row_carry, row_sum} = compress(part[t][0], part[t][1], part[t][2]);
+    assign {row_carry, row_sum} = compress(g_tree[t].part[0], g_tree[t].part[1], g_tree[t].part[2]);
     assign term_low = 14'(row_sum[12:0]) + 14'(row_carry[12:0]);
     assign term_high = row_sum[25:13] + row_carry[25:13];
     assign term_high_carry = {row_sum[25:13], 1'b1} + {row_carry[25:13], 1'b1};

@@ -16,9 +16,6 @@ module pcc_accum_square #(
   logic signed [11:0] op_x_i;
   logic signed [11:0] op_x_q;
   logic        [11:0] op_extra;
-  logic        [24:0] row_i [12];
-  logic        [24:0] row_q [12];
-  logic        [24:0] level [6][18];
   logic        [24:0] part [3];
   logic        [24:0] row_sum;
   logic        [24:0] row_carry;
@@ -45,19 +42,29 @@ module pcc_accum_square #(
   (* keep *) logic [10:0] high;
   (* keep *) logic [11:0] high_carry;
 
-  // Form the rows of the square of a signed 12-bit value, one row per bit. Each row keeps the
+  // Form row j of the square of a signed 12-bit value, one row per bit. Each row keeps the
   // inverse of its sign bit in place of a sign extension, and the constant -2^23 + 2^12
   // restores the sum.
-  function automatic void square_rows(input logic [11:0] x, output logic [24:0] rows [12]);
-    for (int j = 0; j < 11; j++) begin
-      rows[j] = 25'({~(x[11] & x[j]), x[10:0] & {11{x[j]}}}) << j;
+  function automatic logic [24:0] square_row(logic [11:0] x, int j);
+    if (j < 11) begin
+      return 25'({~(x[11] & x[j]), x[10:0] & {11{x[j]}}}) << j;
     end
-    rows[11] = 25'({x[11], ~(x[10:0] & {11{x[11]}})}) << 11;
+    return 25'({x[11], ~(x[10:0] & {11{x[11]}})}) << 11;
   endfunction
 
   // Add three rows into a sum row and a carry row.
   function automatic logic [49:0] compress(logic [24:0] x, logic [24:0] y, logic [24:0] z);
     return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
+
+  // Count the rows left of 26 after a number of compressor levels.
+  function automatic int rows_after(int levels);
+    int count;
+    count = 26;
+    for (int l = 0; l < levels; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
   endfunction
 
   // register operands
@@ -70,42 +77,33 @@ module pcc_accum_square #(
   // Reduce the 24 rows of both squares, the extra term and the constants of both squares
   // (2^24 + 2^13 modulo 2^25) to three rows in six levels. The term is below 2^25, so 25 bits
   // hold it exactly.
-  always_comb begin
-    logic [24:0] rows [26];
-    square_rows(op_x_i, row_i);
-    square_rows(op_x_q, row_q);
-    for (int j = 0; j < 12; j++) begin
-      rows[j] = row_i[j];
-      rows[12+j] = row_q[j];
+  for (genvar l = 0; l <= 6; l++) begin : g_level
+    localparam int COUNT = rows_after(l);
+
+    logic [24:0] row [COUNT];
+
+    if (l == 0) begin : g_rows
+      for (genvar j = 0; j < 12; j++) begin : g_row
+        assign row[j] = square_row(op_x_i, j);
+        assign row[12+j] = square_row(op_x_q, j);
+      end
+      assign row[24] = 25'(op_extra) << 12;
+      assign row[25] = 25'h100_2000;
+    end else begin : g_reduce
+      localparam int PREVIOUS = rows_after(l - 1);
+
+      for (genvar g = 0; g < PREVIOUS / 3; g++) begin : g_group
+        assign {row[2*g+1], row[2*g]} = compress(g_level[l-1].row[3*g], g_level[l-1].row[3*g+1], g_level[l-1].row[3*g+2]);
+      end
+      for (genvar r = 0; r < PREVIOUS % 3; r++) begin : g_pass
+        assign row[2*(PREVIOUS/3)+r] = g_level[l-1].row[3*(PREVIOUS/3)+r];
+      end
     end
-    rows[24] = 25'(op_extra) << 12;
-    rows[25] = 25'h100_2000;
-    for (int g = 0; g < 8; g++) begin
-      {level[0][2*g+1], level[0][2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
-    end
-    level[0][16] = rows[24];
-    level[0][17] = rows[25];
-    for (int g = 0; g < 6; g++) begin
-      {level[1][2*g+1], level[1][2*g]} = compress(level[0][3*g], level[0][3*g+1], level[0][3*g+2]);
-    end
-    for (int g = 0; g < 4; g++) begin
-      {level[2][2*g+1], level[2][2*g]} = compress(level[1][3*g], level[1][3*g+1], level[1][3*g+2]);
-    end
-    for (int g = 0; g < 2; g++) begin
-      {level[3][2*g+1], level[3][2*g]} = compress(level[2][3*g], level[2][3*g+1], level[2][3*g+2]);
-    end
-    level[3][4] = level[2][6];
-    level[3][5] = level[2][7];
-    for (int g = 0; g < 2; g++) begin
-      {level[4][2*g+1], level[4][2*g]} = compress(level[3][3*g], level[3][3*g+1], level[3][3*g+2]);
-    end
-    {level[5][1], level[5][0]} = compress(level[4][0], level[4][1], level[4][2]);
-    level[5][2] = level[4][3];
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 3; r++) begin
-      part[r] <= level[5][r];
+      part[r] <= g_level[6].row[r];
     end
   end
 

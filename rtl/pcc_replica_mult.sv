@@ -71,7 +71,9 @@ module pcc_replica_mult #(
   logic [WIDTH-1:0] part [3];
 
   always_ff @(posedge clk) begin
-    part <= g_level[LEVELS].row;
+    for (int r = 0; r < 3; r++) begin
+      part[r] <= g_level[LEVELS].row[r];
+    end
   end
 
   // Add the three rows in a lower slice and an upper slice formed for both carries. The slices

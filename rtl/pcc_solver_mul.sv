@@ -67,7 +67,9 @@ module pcc_solver_mul (
   end
 
   always_ff @(posedge clk) begin
-    tree <= level6;
+    for (int r = 0; r < 3; r++) begin
+      tree[r] <= level6[r];
+    end
   end
 
   // Add the last two rows in three slices of 17, 17 and 18 bits, one slice a stage. Each slice
