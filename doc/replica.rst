@@ -83,9 +83,11 @@ You can therefore compute the model with unbounded integers and compare it bit f
      - 22 bits, sent as 24
      - at most 1024 x 4095
 
-The power accumulator adds each square into 40 bits and keeps a sticky flag set by any carry out of
-bit 39. Because every term is positive, the flag is set exactly when the true sum reaches 2^40, and
-then nz_pwr is all ones. This gives the min() of the equation above.
+The power accumulator keeps the sum of the squares as a sum row and a carry row of 40 bits, adding
+each square with one level of full adders, and keeps a sticky flag set by any carry out of bit 39. The
+two rows are added when the segment is reported. Because every term is positive, the flag or a carry
+out of that final add marks exactly a true sum of at least 2^40, and then nz_pwr is all ones. This
+gives the min() of the equation above.
 
 Filter schedule
 ---------------
@@ -113,8 +115,9 @@ Each multiplier forms one row per bit of its sample operand and reduces the rows
 for the sign bits, to three rows in carry-save adders in one stage. The next stage adds the three rows
 into the product, split into a lower and an upper slice of about half the word, the upper slice formed
 for both carries. A lane adds its H products in a tree with one two-input level a stage. Every level
-adds in slices of 8 bits, each slice formed for both carries into it, and so do the gain add and the
-power accumulator. The last level first compresses the lane sum and its two words into two words.
+adds in slices of 8 bits, each slice formed for both carries into it, and so do the gain add (one
+adder for each half, selected at the end) and the final add of the power rows. The last level first
+compresses the lane sum and its two words into two words.
 It reads the lane sum from a second register that is loaded one cycle ahead with the sum or with zero
 for a first half, so the half select does not stand in front of the add. No such stage holds a carry chain longer than 16 bits. The slices
 carry the ``keep`` attribute, because logic optimization would otherwise fold them back into one carry

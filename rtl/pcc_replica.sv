@@ -354,9 +354,22 @@ module pcc_replica
 
             // Keep a copy of the sum that is already cleared for a first half, selected by the
             // step half that the next cycle will see, so that the select is not in front of the add.
+            // The lane takes that step half from a copy of its own, kept from being merged, to
+            // spare the fan-out of the shared one.
+            logic base_half;
+
+            (* keep *)
+            always_ff @(posedge clk) begin
+              if (rst) begin
+                base_half <= 1'b0;
+              end else begin
+                base_half <= step_half[LANE_STAGE-3];
+              end
+            end
+
             always_ff @(posedge clk) begin
               total <= sum;
-              base <= step_half[LANE_STAGE-2] ? sum : 34'd0;
+              base <= base_half ? sum : 34'd0;
             end
 
             assign lane_total[lane] = total;
@@ -456,33 +469,38 @@ module pcc_replica
   logic signed [PRODUCT_BITS-1:0] gain_plain_hold;
   logic signed [PRODUCT_BITS-1:0] gain_total;
   logic signed [16:0]             gain_pipe [PROD_STAGE+1:DIFF_STAGE+1];
-  logic        [PRODUCT_BITS-1:0] gain_left;
-  logic        [PRODUCT_BITS-1:0] gain_right;
-  logic                           gain_subtract;
-
-  // Add or subtract in slices like the tree, the subtraction as the inverted operand plus one.
+  // Form the sum of the second half and the difference of the first in slices like the tree, the
+  // difference as the inverted operand plus one, and select between them at the end, so that the
+  // step half drives only the final select.
   localparam int GAIN_SLICES = (PRODUCT_BITS + SLICE_BITS - 1) / SLICE_BITS;
 
-  logic [GAIN_SLICES:0] gain_carry;
+  logic [PRODUCT_BITS-1:0] gain_result [2];
 
-  assign gain_subtract = !step_half[PROD_STAGE];
-  assign gain_left = gain_subtract ? gain_plain_product : gain_plain_hold;
-  assign gain_right = gain_subtract ? ~gain_mixed_product : gain_mixed_product;
-  assign gain_carry[0] = gain_subtract;
+  for (genvar j = 0; j < 2; j++) begin : g_gain
+    logic [PRODUCT_BITS-1:0] left;
+    logic [PRODUCT_BITS-1:0] right;
+    logic [GAIN_SLICES:0]    carry;
 
-  for (genvar k = 0; k < GAIN_SLICES; k++) begin : g_gain_slice
-    localparam int LSB = k * SLICE_BITS;
-    localparam int MSB = LSB + SLICE_BITS - 1 < PRODUCT_BITS - 1 ? LSB + SLICE_BITS - 1 : PRODUCT_BITS - 1;
-    localparam int BITS = MSB - LSB + 1;
+    assign left = j == 0 ? gain_plain_hold : gain_plain_product;
+    assign right = j == 0 ? gain_mixed_product : ~gain_mixed_product;
+    assign carry[0] = j == 1;
 
-    (* keep *) logic [BITS:0]   plain;
-    (* keep *) logic [BITS+1:0] plus_one;
+    for (genvar k = 0; k < GAIN_SLICES; k++) begin : g_slice
+      localparam int LSB = k * SLICE_BITS;
+      localparam int MSB = LSB + SLICE_BITS - 1 < PRODUCT_BITS - 1 ? LSB + SLICE_BITS - 1 : PRODUCT_BITS - 1;
+      localparam int BITS = MSB - LSB + 1;
 
-    assign plain = (BITS + 1)'(gain_left[MSB:LSB]) + (BITS + 1)'(gain_right[MSB:LSB]);
-    assign plus_one = (BITS + 2)'({gain_left[MSB:LSB], 1'b1}) + (BITS + 2)'({gain_right[MSB:LSB], 1'b1});
-    assign gain_total[MSB:LSB] = gain_carry[k] ? plus_one[BITS:1] : plain[BITS-1:0];
-    assign gain_carry[k+1] = gain_carry[k] ? plus_one[BITS+1] : plain[BITS];
+      (* keep *) logic [BITS:0]   plain;
+      (* keep *) logic [BITS+1:0] plus_one;
+
+      assign plain = (BITS + 1)'(left[MSB:LSB]) + (BITS + 1)'(right[MSB:LSB]);
+      assign plus_one = (BITS + 2)'({left[MSB:LSB], 1'b1}) + (BITS + 2)'({right[MSB:LSB], 1'b1});
+      assign gain_result[j][MSB:LSB] = carry[k] ? plus_one[BITS:1] : plain[BITS-1:0];
+      assign carry[k+1] = carry[k] ? plus_one[BITS+1] : plain[BITS];
+    end
   end
+
+  assign gain_total = step_half[PROD_STAGE] ? gain_result[0] : gain_result[1];
 
   always_ff @(posedge clk) begin
     if (!step_half[PROD_STAGE]) begin
@@ -564,22 +582,42 @@ module pcc_replica
     .square (square)
   );
 
-  // Accumulate the segment power in 40 bits with a sticky carry. The terms are never negative, so
-  // the first carry out marks a sum of at least 2^40 and the result saturates. The add works in
-  // slices like the tree.
+  // Accumulate the segment power as a sum row and a carry row, one compressor level a term, with a
+  // sticky flag for a carry out of bit 39. The terms are never negative, so a carry out marks a sum
+  // of at least 2^40, and the report saturates. The rows are added when the segment is reported.
+  logic [39:0] power_row;
+  logic [39:0] power_carry_row;
+  logic [39:0] power_majority;
+  logic        power_over;
+
+  assign power_majority = (power_row & power_carry_row) | (power_row & square) | (power_carry_row & square);
+
+  always_ff @(posedge clk) begin
+    if (control_valid[SQUARE_STAGE]) begin
+      if (control_first[SQUARE_STAGE]) begin
+        power_row <= square;
+        power_carry_row <= 40'd0;
+        power_over <= 1'b0;
+      end else begin
+        power_row <= power_row ^ power_carry_row ^ square;
+        power_carry_row <= {power_majority[38:0], 1'b0};
+        power_over <= power_over || power_majority[39];
+      end
+    end
+  end
+
+  // Add the two rows in slices like the tree for the report.
   localparam int POWER_SLICES = 40 / SLICE_BITS;
 
-  logic [40:0]             power_sum;
-  logic [39:0]             power_acc;
-  logic                    power_over;
-  logic [POWER_SLICES:1]   power_carry;
+  logic [40:0]           power_sum;
+  logic [POWER_SLICES:1] power_carry;
 
   for (genvar k = 0; k < POWER_SLICES; k++) begin : g_power_slice
     localparam int LSB = k * SLICE_BITS;
 
     (* keep *) logic [SLICE_BITS:0] plain;
 
-    assign plain = (SLICE_BITS + 1)'(power_acc[LSB+:SLICE_BITS]) + (SLICE_BITS + 1)'(square[LSB+:SLICE_BITS]);
+    assign plain = (SLICE_BITS + 1)'(power_row[LSB+:SLICE_BITS]) + (SLICE_BITS + 1)'(power_carry_row[LSB+:SLICE_BITS]);
 
     if (k == 0) begin : g_first
       assign power_sum[LSB+:SLICE_BITS] = plain[SLICE_BITS-1:0];
@@ -587,25 +625,13 @@ module pcc_replica
     end else begin : g_select
       (* keep *) logic [SLICE_BITS+1:0] plus_one;
 
-      assign plus_one = (SLICE_BITS + 2)'({power_acc[LSB+:SLICE_BITS], 1'b1}) + (SLICE_BITS + 2)'({square[LSB+:SLICE_BITS], 1'b1});
+      assign plus_one = (SLICE_BITS + 2)'({power_row[LSB+:SLICE_BITS], 1'b1}) + (SLICE_BITS + 2)'({power_carry_row[LSB+:SLICE_BITS], 1'b1});
       assign power_sum[LSB+:SLICE_BITS] = power_carry[k] ? plus_one[SLICE_BITS:1] : plain[SLICE_BITS-1:0];
       assign power_carry[k+1] = power_carry[k] ? plus_one[SLICE_BITS+1] : plain[SLICE_BITS];
     end
   end
 
   assign power_sum[40] = power_carry[POWER_SLICES];
-
-  always_ff @(posedge clk) begin
-    if (control_valid[SQUARE_STAGE]) begin
-      if (control_first[SQUARE_STAGE]) begin
-        power_acc <= square;
-        power_over <= 1'b0;
-      end else begin
-        power_acc <= power_sum[39:0];
-        power_over <= power_over || power_sum[40];
-      end
-    end
-  end
 
   // accumulate the segment variance on the first step of a pair
   logic [21:0] var_acc;
@@ -642,10 +668,10 @@ module pcc_replica
     if (seg_done) begin
       nz_seg <= seg_index;
       nz_var <= {2'd0, var_seg};
-      if (power_over) begin
+      if (power_over || power_sum[40]) begin
         nz_pwr <= '1;
       end else begin
-        nz_pwr <= power_acc[39:0];
+        nz_pwr <= power_sum[39:0];
       end
     end
   end
