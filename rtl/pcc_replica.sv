@@ -664,16 +664,19 @@ module pcc_replica
     end
   end
 
+  logic [39:0] power_report;
+  logic        power_saturated;
+
   always_ff @(posedge clk) begin
     if (seg_done) begin
       nz_seg <= seg_index;
       nz_var <= {2'd0, var_seg};
-      if (power_over || power_sum[40]) begin
-        nz_pwr <= '1;
-      end else begin
-        nz_pwr <= power_sum[39:0];
-      end
+      power_report <= power_sum[39:0];
+      power_saturated <= power_over || power_sum[40];
     end
   end
+
+  // Saturate the power behind its register, which keeps the select of all 40 bits off the add.
+  assign nz_pwr = power_report | {40{power_saturated}};
 
 endmodule
