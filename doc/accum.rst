@@ -385,60 +385,52 @@ did not change.
 Synthesis
 ---------
 
-The unit was mapped to the ASAP7 RVT SS libraries with Yosys (``synth -flatten
--booth`` and ABC), with ``pcc_mem_corr`` and its clock gate included and the
-macros as black boxes. The area is the sum of the library cell areas.
+The unit was synthesized alone at L = 6 with the commands of the flow's synthesis
+script (the same Liberty files, ABC script, dont-use list and flops), with
+``pcc_mem_corr`` and its clock gate included and the macros as black boxes.
 
-==  ============  ======  ============
-L   ASAP7 cells   Flops   Cell area
-==  ============  ======  ============
-6   72,473        7,345   not taken
-==  ============  ======  ============
+==================================  ============  ======
+Version                             ASAP7 cells   Flops
+==================================  ============  ======
+Half products (before rebalancing)  77,706        7,419
+Rows and sliced adds                82,836        7,655
+==================================  ============  ======
 
-Before the lanes were split into four stages the unit mapped to 62,870 cells and
-5,424 flops at L = 6 (81,326 cells at L = 8). The split and the control copies
-add about 1,900 flops. L = 8 was not mapped again.
-
-The counts are estimates without placement, buffering or scan. A mapped 12 by 13
-multiplier comes to about 620 cells, so at L = 6 the 42 multipliers of the complex
-lanes take about 26,000 cells. The XFER pair rate fixes that number, and every
-INIT sum needs an accumulator of its own, so a large further reduction needs a
-lower XFER pair rate.
+The counts are without placement, buffering or scan. The rows of a product cost
+more cells than the booth-coded half products, and each sliced adder carries a
+second copy of its upper slices. The XFER pair rate fixes the number of
+multipliers, and every INIT sum needs an accumulator of its own, so a large
+further reduction needs a lower XFER pair rate.
 
 Timing
 ------
 
-The unit was timed at 1.0 ns with the unit STA script (ASAP7 SS, LVT and RVT
-logic, 30 ps uncertainty, no wires and no buffering) at L = 6. The unit does not
-meet timing yet. The worst slack by register group is given below.
+The stages are balanced for the 1.0 ns gate. The netlist of the synthesis above was
+timed in OpenSTA at SS with an ideal 1.0 ns clock, 30 ps setup uncertainty, 5%
+derates and every flop replaced by the scan flop of the same drive, without
+placement, wires or buffering. The table gives the logic delay of the worst path
+into each stage, from the output of the launching flop to the input of the
+capturing flop, so that the unbuffered fan-out at a launching flop, which placement
+repairs, does not hide the depth of the stage.
 
-=======================  ===========  ==========
-Endpoint group           Before       After
-=======================  ===========  ==========
-lane accumulators        -21,633 ps   -370 ps
-lane half products       (in above)   -373 ps
-ent_value                -7,836 ps    -58 ps
-u_corr.wdata_q (drain)   -3,618 ps    -3,857 ps
-pick_even, pick_odd      (new)        -3,228 ps
-window_low               -4,323 ps    -2,405 ps
-hist_i, hist_q           -1,730 ps    -1,410 ps
-drain_exp                -1,184 ps    -1,214 ps
-rw_seg, wt_seg           -6,555 ps    -1,205 ps
-u_scale                  -1,034 ps    -618 ps
-worst slack              -21,633 ps   -3,857 ps
-=======================  ===========  ==========
+====================  ======================  ======================
+Stage                 Logic delay, before     Logic delay, after
+====================  ======================  ======================
+lane products         972 ps                  588 ps
+lane terms            933 ps                  537 ps
+lane accumulators     904 ps                  641 ps
+square products       865 ps                  560 ps
+square terms          810 ps                  404 ps
+square accumulators   876 ps                  599 ps
+reweight product      1,109 ps                528 ps
+reweight sum          909 ps                  526 ps
+transfer pair sum     829 ps                  576 ps
+====================  ======================  ======================
 
-The remaining failures are fan-out without buffering rather than logic depth:
-
-* The drain packs each word from the accumulators through a 16-way select
-  driven by ``mem_addr`` (about 320 loads on one flop), and the wrapper's ``req``
-  enables all 265 of its input registers.
-* The XFER pick selects by ``rw_seg[0]``, ``rw_xfer`` and ``rw_half``, and the
-  mantissa pick by ``rw_slot``, each driving several hundred loads.
-* ``pair_take`` (from the ``p_valid`` port) shifts the whole reference history.
-* The exponent of a segment is one OR tree over every stored sum.
-* The booth encoders of the half products see 20 to 30 loads on a weak gate.
-
-Each of these needs registered copies of the select or a one-hot select
-registered a cycle early. The unit has not been simulated at gate level or with
-Icarus.
+The accumulators stay the deepest stage, because their adder closes a loop that
+cannot be split without changing the latency. The worst slack of the unit before
+placement is still set by unbuffered fan-out, as it was before: the drain select
+driven by ``mem_addr``, the XFER and mantissa picks (``pick_even``, ``pick_odd``,
+``wt_seg``) and the wrapper's input registers. Placement buffers these nets. The
+block has not been placed with these stages, so their slack after placement is not
+known.

@@ -87,7 +87,8 @@ The power accumulator keeps the sum of the squares as a sum row and a carry row 
 each square with one level of full adders, and keeps a sticky flag set by any carry out of bit 39. The
 two rows are added when the segment is reported. Because every term is positive, the flag or a carry
 out of that final add marks exactly a true sum of at least 2^40, and then nz_pwr is all ones. This
-gives the min() of the equation above.
+gives the min() of the equation above. The report register holds the sum and the saturation bit
+apart, and nz_pwr is their OR, so the saturation select does not follow the final add.
 
 Filter schedule
 ---------------
@@ -330,9 +331,9 @@ pair is lost. The sequencer must never do this in a pass.
 Size
 ----
 
-An ABC area mapping of the unit alone to the ASAP7 RVT SS cells (Yosys ``synth -booth``, no timing)
-gives the counts below. The multipliers are still the largest part, at about 1,300 cells each with
-their digit split.
+An earlier ABC area mapping of the unit alone to the ASAP7 RVT SS cells (Yosys ``synth -booth``, no
+timing), with the multipliers split into digits, gave the counts below. The multipliers are still the
+largest part.
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +348,45 @@ their digit split.
      - 32,066
      - 3,844
 
-The stage depths have not been timed in the block flow. The multiplier stages were sized by hand like
-the other units, and no stage adds more than two words after a multiplier.
+With the commands of the flow's synthesis script the unit maps to 29,490 cells at L = 6 before the
+rebalancing of its adds and 30,164 cells after.
+
+The stages are balanced for the 1.0 ns gate. The unit was timed in OpenSTA at SS with an ideal 1.0 ns
+clock, 30 ps setup uncertainty, 5% derates and scan flops, without placement or buffering. The table
+gives the logic delay of the worst path into each stage, from the launching flop's output to the
+capturing flop's input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Logic delay, before
+     - Logic delay, after
+   * - tap and gain products (rows)
+     - 960 ps
+     - 470 ps
+   * - product adds
+     - 735 ps
+     - 481 ps
+   * - tree level 0
+     - 756 ps
+     - 554 ps
+   * - tree last level
+     - 611 ps
+     - 628 ps
+   * - gain add
+     - 714 ps
+     - 271 ps
+   * - power accumulator
+     - 730 ps
+     - 246 ps
+   * - power report (nz outputs)
+     - 383 ps
+     - 636 ps
+
+The final add of the power rows moved from the accumulator loop into the report stage. The tree last
+level was 611 ps before on a path from the step-half flop, whose fan-out dominated it, and its deepest
+path now starts at the lane sum.
 
 Verification
 ------------

@@ -323,6 +323,28 @@ together with the reweighting, the drain and the restart of the pass (about
      - 789
      - 1144
 
+Timing
+------
+
+The multiplier stages are balanced for the 1.0 ns gate. The solver was synthesized
+alone with the commands of the flow's synthesis script and timed in OpenSTA at SS
+with an ideal 1.0 ns clock, 30 ps setup uncertainty, 5% derates and scan flops,
+without placement or buffering. The table gives the logic delay of the worst path
+into each multiplier stage, from the launching flop's output to the capturing
+flop's input. The unit maps to 41,303 cells before and 38,383 cells after.
+
+=====  ==========================  ======================  ======================
+Stage  Register after              Logic delay, before     Logic delay, after
+=====  ==========================  ======================  ======================
+1      slice products / rows       1,055 ps                606 ps
+2      pairs / low 17 bits         855 ps                  338 ps
+3      quads / middle 17 bits      816 ps                  634 ps
+4      product                     805 ps                  653 ps
+=====  ==========================  ======================  ======================
+
+The pivot reciprocal and the rounding and clamping stages after the multipliers
+were not changed.
+
 Verification
 ------------
 
