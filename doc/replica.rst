@@ -83,9 +83,12 @@ You can therefore compute the model with unbounded integers and compare it bit f
      - 22 bits, sent as 24
      - at most 1024 x 4095
 
-The power accumulator adds each square into 40 bits and keeps a sticky flag set by any carry out of
-bit 39. Because every term is positive, the flag is set exactly when the true sum reaches 2^40, and
-then nz_pwr is all ones. This gives the min() of the equation above.
+The power accumulator keeps the sum of the squares as a sum row and a carry row of 40 bits, adding
+each square with one level of full adders, and keeps a sticky flag set by any carry out of bit 39. The
+two rows are added when the segment is reported. Because every term is positive, the flag or a carry
+out of that final add marks exactly a true sum of at least 2^40, and then nz_pwr is all ones. This
+gives the min() of the equation above. The report register holds the sum and the saturation bit
+apart, and nz_pwr is their OR, so the saturation select does not follow the final add.
 
 Filter schedule
 ---------------
@@ -109,9 +112,17 @@ b_i (g_i + g_q) on the first half of a sample, and the second forms g_q (b_i + b
 and g_i (b_q - b_i) on the second. The unit therefore holds 3H + 2 multipliers (11 at L = 6, 14 at
 L = 8).
 
-Each multiplier splits its sample operand into a six-bit digit and a signed top digit, forms the two
-partial products in one stage and adds them in the next. A lane adds its H products in a tree with one
-two-input level a stage. Its last level also adds the lane's first-half sum on the second half, so the
+Each multiplier forms one row per bit of its sample operand and reduces the rows, with a constant row
+for the sign bits, to three rows in carry-save adders in one stage. The next stage adds the three rows
+into the product, split into a lower and an upper slice of about half the word, the upper slice formed
+for both carries. A lane adds its H products in a tree with one two-input level a stage. Every level
+adds in slices of 8 bits, each slice formed for both carries into it, and so do the gain add (one
+adder for each half, selected at the end) and the final add of the power rows. The last level first
+compresses the lane sum and its two words into two words.
+It reads the lane sum from a second register that is loaded one cycle ahead with the sum or with zero
+for a first half, so the half select does not stand in front of the add. No such stage holds a carry chain longer than 16 bits. The slices
+carry the ``keep`` attribute, because logic optimization would otherwise fold them back into one carry
+chain. Its last level also adds the lane's first-half sum on the second half, so the
 lane holds the full sum of a sample once the second half has passed. A single stage then forms S_i
 and S_q, and S_i goes on while S_q waits one cycle, so the stages after it handle one component a
 cycle, I first.
@@ -124,7 +135,7 @@ cycle, I first.
    * - 1
      - operands (delay-line entries, coefficients, gain operands, r)
    * - 2
-     - partial products
+     - three rows of each product
    * - 3
      - products, and g (x) b of the first half
    * - 4 to 3 + T
@@ -320,9 +331,9 @@ pair is lost. The sequencer must never do this in a pass.
 Size
 ----
 
-An ABC area mapping of the unit alone to the ASAP7 RVT SS cells (Yosys ``synth -booth``, no timing)
-gives the counts below. The multipliers are still the largest part, at about 1,300 cells each with
-their digit split.
+An earlier ABC area mapping of the unit alone to the ASAP7 RVT SS cells (Yosys ``synth -booth``, no
+timing), with the multipliers split into digits, gave the counts below. The multipliers are still the
+largest part.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +348,45 @@ their digit split.
      - 32,066
      - 3,844
 
-The stage depths have not been timed in the block flow. The multiplier stages were sized by hand like
-the other units, and no stage adds more than two words after a multiplier.
+With the commands of the flow's synthesis script the unit maps to 29,490 cells at L = 6 before the
+rebalancing of its adds and 30,164 cells after.
+
+The stages are balanced for the 1.0 ns gate. The unit was timed in OpenSTA at SS with an ideal 1.0 ns
+clock, 30 ps setup uncertainty, 5% derates and scan flops, without placement or buffering. The table
+gives the logic delay of the worst path into each stage, from the launching flop's output to the
+capturing flop's input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Logic delay, before
+     - Logic delay, after
+   * - tap and gain products (rows)
+     - 960 ps
+     - 470 ps
+   * - product adds
+     - 735 ps
+     - 481 ps
+   * - tree level 0
+     - 756 ps
+     - 554 ps
+   * - tree last level
+     - 611 ps
+     - 628 ps
+   * - gain add
+     - 714 ps
+     - 271 ps
+   * - power accumulator
+     - 730 ps
+     - 246 ps
+   * - power report (nz outputs)
+     - 383 ps
+     - 636 ps
+
+The final add of the power rows moved from the accumulator loop into the report stage. The tree last
+level was 611 ps before on a path from the step-half flop, whose fan-out dominated it, and its deepest
+path now starts at the lane sum.
 
 Verification
 ------------

@@ -280,8 +280,12 @@ Schedule and cycle count
 ------------------------
 
 All products go through two pipelined 26 x 26 multipliers with four stages.
-The first stage multiplies by 4-bit slices of one operand, and the other
-three add the slices in pairs. A complex product takes two cycles on the
+The first stage forms one row per bit of one operand and reduces the 26 rows
+and a constant row, which stands for the sign bits, to three rows in six
+levels of carry-save adders. The second stage adds these to two rows and
+resolves the low 17 bits of the product, the third the next 17 bits and the
+fourth the top 18 bits, each slice taking the carry of the slice below. No
+stage holds a carry chain longer than 19 bits. A complex product takes two cycles on the
 pair, one for each part of the result, and a scaling takes two cycles with
 the second multiplier idle. The two products are combined, rounded, and then
 shifted and clamped in three further stages. Every operation reads its
@@ -318,6 +322,28 @@ together with the reweighting, the drain and the restart of the pass (about
      - 650
      - 789
      - 1144
+
+Timing
+------
+
+The multiplier stages are balanced for the 1.0 ns gate. The solver was synthesized
+alone with the commands of the flow's synthesis script and timed in OpenSTA at SS
+with an ideal 1.0 ns clock, 30 ps setup uncertainty, 5% derates and scan flops,
+without placement or buffering. The table gives the logic delay of the worst path
+into each multiplier stage, from the launching flop's output to the capturing
+flop's input. The unit maps to 41,303 cells before and 38,383 cells after.
+
+=====  ==========================  ======================  ======================
+Stage  Register after              Logic delay, before     Logic delay, after
+=====  ==========================  ======================  ======================
+1      slice products / rows       1,055 ps                606 ps
+2      pairs / low 17 bits         855 ps                  338 ps
+3      quads / middle 17 bits      816 ps                  634 ps
+4      product                     805 ps                  653 ps
+=====  ==========================  ======================  ======================
+
+The pivot reciprocal and the rounding and clamping stages after the multipliers
+were not changed.
 
 Verification
 ------------

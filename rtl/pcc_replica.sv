@@ -306,7 +306,12 @@ module pcc_replica
   );
 
   // Add each lane in a tree, one level a stage. The last level adds the first half of the sample
-  // on the second half, so a lane holds the full sum once the second half has passed.
+  // on the second half, so a lane holds the full sum once the second half has passed; it first
+  // compresses its three words into two. Every level adds in slices of SLICE_BITS, each slice
+  // formed for both carries into it and kept apart from logic optimization, which would otherwise
+  // fold the slices back into one carry chain.
+  localparam int SLICE_BITS = 8;
+
   logic signed [33:0] lane_total [3];
 
   for (genvar lane = 0; lane < 3; lane++) begin : lane_tree
@@ -314,6 +319,9 @@ module pcc_replica
       localparam int COUNT = (HALF + (1 << level) - 1) >> level;
       localparam int NODES = (COUNT + 1) >> 1;
       localparam int WIDTH = PRODUCT_BITS + level;
+      localparam bit LAST = level == LEVELS - 1;
+      localparam int ADD_BITS = LAST ? 34 : WIDTH + 1;
+      localparam int SLICES = (ADD_BITS + SLICE_BITS - 1) / SLICE_BITS;
 
       logic signed [WIDTH-1:0] node_in [COUNT];
       logic signed [WIDTH:0]   node_out [NODES];
@@ -326,28 +334,77 @@ module pcc_replica
         end
       end
 
-      if (level == LEVELS - 1) begin : last
-        logic signed [33:0] total;
+      for (genvar i = 0; i < NODES; i++) begin : node
+        if (2 * i + 1 < COUNT) begin : add
+          logic [ADD_BITS-1:0] left;
+          logic [ADD_BITS-1:0] right;
+          logic [ADD_BITS-1:0] sum;
+          logic [SLICES:1]     carry;
 
-        always_ff @(posedge clk) begin
-          if (step_half[LANE_STAGE-1]) begin
-            total <= total + 34'(node_in[0]) + 34'(node_in[1]);
-          end else begin
-            total <= 34'(node_in[0]) + 34'(node_in[1]);
+          if (LAST) begin : g_total
+            logic signed [33:0] total;
+            logic        [33:0] base;
+            logic        [33:0] word0;
+            logic        [33:0] word1;
+
+            assign word0 = 34'(node_in[0]);
+            assign word1 = 34'(node_in[1]);
+            assign left = base ^ word0 ^ word1;
+            assign right = ((base & word0) | (base & word1) | (word0 & word1)) << 1;
+
+            // Keep a copy of the sum that is already cleared for a first half, selected by the
+            // step half that the next cycle will see, so that the select is not in front of the add.
+            // The lane takes that step half from a copy of its own, kept from being merged, to
+            // spare the fan-out of the shared one.
+            logic base_half;
+
+            (* keep *)
+            always_ff @(posedge clk) begin
+              if (rst) begin
+                base_half <= 1'b0;
+              end else begin
+                base_half <= step_half[LANE_STAGE-3];
+              end
+            end
+
+            always_ff @(posedge clk) begin
+              total <= sum;
+              base <= base_half ? sum : 34'd0;
+            end
+
+            assign lane_total[lane] = total;
+          end else begin : g_pair
+            assign left = ADD_BITS'(node_in[2*i]);
+            assign right = ADD_BITS'(node_in[2*i+1]);
+
+            always_ff @(posedge clk) begin
+              node_out[i] <= sum;
+            end
           end
-        end
 
-        assign lane_total[lane] = total;
-      end else begin : inner
-        for (genvar i = 0; i < NODES; i++) begin : node
-          if (2 * i + 1 < COUNT) begin : add
-            always_ff @(posedge clk) begin
-              node_out[i] <= node_in[2*i] + node_in[2*i+1];
+          for (genvar k = 0; k < SLICES; k++) begin : g_slice
+            localparam int LSB = k * SLICE_BITS;
+            localparam int MSB = LSB + SLICE_BITS < ADD_BITS ? LSB + SLICE_BITS - 1 : ADD_BITS - 1;
+            localparam int BITS = MSB - LSB + 1;
+
+            (* keep *) logic [BITS:0] plain;
+
+            assign plain = (BITS + 1)'(left[MSB:LSB]) + (BITS + 1)'(right[MSB:LSB]);
+
+            if (k == 0) begin : g_first
+              assign sum[MSB:LSB] = plain[BITS-1:0];
+              assign carry[k+1] = plain[BITS];
+            end else begin : g_select
+              (* keep *) logic [BITS+1:0] plus_one;
+
+              assign plus_one = (BITS + 2)'({left[MSB:LSB], 1'b1}) + (BITS + 2)'({right[MSB:LSB], 1'b1});
+              assign sum[MSB:LSB] = carry[k] ? plus_one[BITS:1] : plain[BITS-1:0];
+              assign carry[k+1] = carry[k] ? plus_one[BITS+1] : plain[BITS];
             end
-          end else begin : pass
-            always_ff @(posedge clk) begin
-              node_out[i] <= node_in[2*i];
-            end
+          end
+        end else begin : pass
+          always_ff @(posedge clk) begin
+            node_out[i] <= node_in[2*i];
           end
         end
       end
@@ -412,14 +469,38 @@ module pcc_replica
   logic signed [PRODUCT_BITS-1:0] gain_plain_hold;
   logic signed [PRODUCT_BITS-1:0] gain_total;
   logic signed [16:0]             gain_pipe [PROD_STAGE+1:DIFF_STAGE+1];
+  // Form the sum of the second half and the difference of the first in slices like the tree, the
+  // difference as the inverted operand plus one, and select between them at the end, so that the
+  // step half drives only the final select.
+  localparam int GAIN_SLICES = (PRODUCT_BITS + SLICE_BITS - 1) / SLICE_BITS;
 
-  always_comb begin
-    if (step_half[PROD_STAGE]) begin
-      gain_total = gain_plain_hold + gain_mixed_product;
-    end else begin
-      gain_total = gain_plain_product - gain_mixed_product;
+  logic [PRODUCT_BITS-1:0] gain_result [2];
+
+  for (genvar j = 0; j < 2; j++) begin : g_gain
+    logic [PRODUCT_BITS-1:0] left;
+    logic [PRODUCT_BITS-1:0] right;
+    logic [GAIN_SLICES:0]    carry;
+
+    assign left = j == 0 ? gain_plain_hold : gain_plain_product;
+    assign right = j == 0 ? gain_mixed_product : ~gain_mixed_product;
+    assign carry[0] = j == 1;
+
+    for (genvar k = 0; k < GAIN_SLICES; k++) begin : g_slice
+      localparam int LSB = k * SLICE_BITS;
+      localparam int MSB = LSB + SLICE_BITS - 1 < PRODUCT_BITS - 1 ? LSB + SLICE_BITS - 1 : PRODUCT_BITS - 1;
+      localparam int BITS = MSB - LSB + 1;
+
+      (* keep *) logic [BITS:0]   plain;
+      (* keep *) logic [BITS+1:0] plus_one;
+
+      assign plain = (BITS + 1)'(left[MSB:LSB]) + (BITS + 1)'(right[MSB:LSB]);
+      assign plus_one = (BITS + 2)'({left[MSB:LSB], 1'b1}) + (BITS + 2)'({right[MSB:LSB], 1'b1});
+      assign gain_result[j][MSB:LSB] = carry[k] ? plus_one[BITS:1] : plain[BITS-1:0];
+      assign carry[k+1] = carry[k] ? plus_one[BITS+1] : plain[BITS];
     end
   end
+
+  assign gain_total = step_half[PROD_STAGE] ? gain_result[0] : gain_result[1];
 
   always_ff @(posedge clk) begin
     if (!step_half[PROD_STAGE]) begin
@@ -501,25 +582,56 @@ module pcc_replica
     .square (square)
   );
 
-  // Accumulate the segment power in 40 bits with a sticky carry. The terms are never negative, so
-  // the first carry out marks a sum of at least 2^40 and the result saturates.
-  logic [40:0] power_sum;
-  logic [39:0] power_acc;
+  // Accumulate the segment power as a sum row and a carry row, one compressor level a term, with a
+  // sticky flag for a carry out of bit 39. The terms are never negative, so a carry out marks a sum
+  // of at least 2^40, and the report saturates. The rows are added when the segment is reported.
+  logic [39:0] power_row;
+  logic [39:0] power_carry_row;
+  logic [39:0] power_majority;
   logic        power_over;
 
-  assign power_sum = {1'b0, power_acc} + {1'b0, square};
+  assign power_majority = (power_row & power_carry_row) | (power_row & square) | (power_carry_row & square);
 
   always_ff @(posedge clk) begin
     if (control_valid[SQUARE_STAGE]) begin
       if (control_first[SQUARE_STAGE]) begin
-        power_acc <= square;
+        power_row <= square;
+        power_carry_row <= 40'd0;
         power_over <= 1'b0;
       end else begin
-        power_acc <= power_sum[39:0];
-        power_over <= power_over || power_sum[40];
+        power_row <= power_row ^ power_carry_row ^ square;
+        power_carry_row <= {power_majority[38:0], 1'b0};
+        power_over <= power_over || power_majority[39];
       end
     end
   end
+
+  // Add the two rows in slices like the tree for the report.
+  localparam int POWER_SLICES = 40 / SLICE_BITS;
+
+  logic [40:0]           power_sum;
+  logic [POWER_SLICES:1] power_carry;
+
+  for (genvar k = 0; k < POWER_SLICES; k++) begin : g_power_slice
+    localparam int LSB = k * SLICE_BITS;
+
+    (* keep *) logic [SLICE_BITS:0] plain;
+
+    assign plain = (SLICE_BITS + 1)'(power_row[LSB+:SLICE_BITS]) + (SLICE_BITS + 1)'(power_carry_row[LSB+:SLICE_BITS]);
+
+    if (k == 0) begin : g_first
+      assign power_sum[LSB+:SLICE_BITS] = plain[SLICE_BITS-1:0];
+      assign power_carry[k+1] = plain[SLICE_BITS];
+    end else begin : g_select
+      (* keep *) logic [SLICE_BITS+1:0] plus_one;
+
+      assign plus_one = (SLICE_BITS + 2)'({power_row[LSB+:SLICE_BITS], 1'b1}) + (SLICE_BITS + 2)'({power_carry_row[LSB+:SLICE_BITS], 1'b1});
+      assign power_sum[LSB+:SLICE_BITS] = power_carry[k] ? plus_one[SLICE_BITS:1] : plain[SLICE_BITS-1:0];
+      assign power_carry[k+1] = power_carry[k] ? plus_one[SLICE_BITS+1] : plain[SLICE_BITS];
+    end
+  end
+
+  assign power_sum[40] = power_carry[POWER_SLICES];
 
   // accumulate the segment variance on the first step of a pair
   logic [21:0] var_acc;
@@ -552,16 +664,19 @@ module pcc_replica
     end
   end
 
+  logic [39:0] power_report;
+  logic        power_saturated;
+
   always_ff @(posedge clk) begin
     if (seg_done) begin
       nz_seg <= seg_index;
       nz_var <= {2'd0, var_seg};
-      if (power_over) begin
-        nz_pwr <= '1;
-      end else begin
-        nz_pwr <= power_acc[39:0];
-      end
+      power_report <= power_sum[39:0];
+      power_saturated <= power_over || power_sum[40];
     end
   end
+
+  // Saturate the power behind its register, which keeps the select of all 40 bits off the add.
+  assign nz_pwr = power_report | {40{power_saturated}};
 
 endmodule
