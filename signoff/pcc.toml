@@ -33,6 +33,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Word addressing on APB
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word and the interface ignores the byte offset in apb_paddr[1:0]"
+
 # Scan ports in functional mode
 # The limits budget the scan ports in shift mode only. In functional mode they carry no data, and the
 # constraints hold them to the same share of the period as in shift mode.
