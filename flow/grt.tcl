@@ -27,9 +27,11 @@ repair_timing -hold -hold_margin 5 -setup_margin 0 -max_utilization $max_repair_
 detailed_placement
 global_connect
 check_placement -verbose
+# Tie the always-on enables before the last routing, so that their tie net gets guides to every enable pin
+# The timer sees them open, and a net routed that way reached no open pin (an LVS open at sign-off).
+tie_aon_enables
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_final.rpt
 estimate_parasitics -global_routing
-tie_aon_enables
 write_db $build_dir/grt.odb
 float_aon_enables
 

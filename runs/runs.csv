@@ -28,3 +28,4 @@ grt_r2,grt,1.0395,-51.4,-116.6,-0.6,0,,,,same database at the base period; worst
 drt_r1,drt,,,,,,0,,,first attempt killed by the memory limit at 42 GB; second at 6 threads converged in 7 passes (51334 5574 3040 61 8 8 0) in 7256 s; 1372793 um; 0 antenna violations
 drt_r1,drt (extracted),1.0,-56.7,-767.3,-44.5,,0,,,routed database extracted with the kit's RC rules at the start of the ECO stage
 drt_r1,drt (extracted),1.0395,-33.0,-59.3,-44.5,,0,,,same database at the base period; hold TNS -7978.7 ps
+place_r5,place,1.0,12.8,0.0,,,,31731.2,227760,rebalanced multiplier stages (8871eac); R12 met; base period +34.0 ps

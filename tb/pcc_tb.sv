@@ -720,6 +720,7 @@ module pcc_tb;
   int mismatches;
   int residuals;
   bit first_valid_seen;
+  bit core_reset_done;
   int gap_max;
   bit hold_pending;
   logic [24:0] hold_word;
@@ -728,7 +729,9 @@ module pcc_tb;
     bit taken;
     int index;
     int gap;
-    taken = res_valid && res_ready;
+    // Take no residual before the power-on reset has acted, since the flops start in any state.
+    if (rst_n === 1'b0 && clk_edges_in_reset + 1 >= READY_DROP_EDGES) core_reset_done = 1'b1;
+    taken = res_valid && res_ready && core_reset_done;
 
     // check that a stalled residual is held
     if (hold_pending && rst_n && !(res_valid && {res_last, res_data} == hold_word)) begin
