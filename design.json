@@ -8,6 +8,7 @@
     "rtl/pcc_accum_scale.sv",
     "rtl/pcc_accum_square.sv",
     "rtl/pcc_apb.sv",
+    "rtl/pcc_carry_save.sv",
     "rtl/pcc_delay.sv",
     "rtl/pcc_icg.sv",
     "rtl/pcc_ingress.sv",
@@ -30,6 +31,7 @@
     "rtl/pcc_resets.sv",
     "rtl/pcc_rst_sync.sv",
     "rtl/pcc_seq.sv",
+    "rtl/pcc_slice_add.sv",
     "rtl/pcc_softmap.sv",
     "rtl/pcc_softmap_halfband.sv",
     "rtl/pcc_softmap_map.sv",

@@ -40,6 +40,8 @@ echo "run.sh: building the testbench"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module tb_pcc_accum -Mdir "$WORK/obj_dir" -o tb_pcc_accum \
   "$PKG" \
+  "$ROOT/rtl/pcc_carry_save.sv" \
+  "$ROOT/rtl/pcc_slice_add.sv" \
   "$ROOT/rtl/pcc_accum_lane.sv" \
   "$ROOT/rtl/pcc_accum_square.sv" \
   "$ROOT/rtl/pcc_accum_scale.sv" \

@@ -39,6 +39,8 @@ echo "== verilator build in $work/obj"
 timeout 900 verilator --binary --timing -j 2 -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-INITIALDLY \
   --top-module tb_pcc_replica -Mdir "$work/obj" \
   "$package" \
+  "$root/rtl/pcc_carry_save.sv" \
+  "$root/rtl/pcc_slice_add.sv" \
   "$root/rtl/pcc_replica_mult.sv" \
   "$root/rtl/pcc_replica_square.sv" \
   "$root/rtl/pcc_res_fifo.sv" \

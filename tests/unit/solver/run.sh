@@ -20,7 +20,7 @@ fi
 # build the testbench
 echo "building the testbench with Verilator"
 verilator --binary --timing -j 2 -Wno-fatal --Mdir "$out/obj" --top-module tb_pcc_solver \
-  "$pkg" "$root/rtl/pcc_solver_mul.sv" "$root/rtl/pcc_recip.sv" "$root/rtl/pcc_solver.sv" \
+  "$pkg" "$root/rtl/pcc_carry_save.sv" "$root/rtl/pcc_solver_mul.sv" "$root/rtl/pcc_recip.sv" "$root/rtl/pcc_solver.sv" \
   "$root/tests/unit/solver/tb_pcc_solver.sv" > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"
   echo "FAIL: testbench did not build"
