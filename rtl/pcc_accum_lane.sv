@@ -55,21 +55,6 @@ module pcc_accum_lane #(
     return 26'({x[11] & y[12], ~(x[10:0] & {11{y[12]}})}) << 12;
   endfunction
 
-  // Add three rows into a sum row and a carry row.
-  function automatic logic [51:0] compress(logic [25:0] x, logic [25:0] y, logic [25:0] z);
-    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
-  endfunction
-
-  // Count the rows left of 27 after a number of compressor levels.
-  function automatic int rows_after(int levels);
-    int count;
-    count = 27;
-    for (int l = 0; l < levels; l++) begin
-      count = 2 * (count / 3) + count % 3;
-    end
-    return count;
-  endfunction
-
   // register operands
   always_ff @(posedge clk) begin
     op_x_i <= x_i;
@@ -90,34 +75,24 @@ module pcc_accum_lane #(
   // with their two constants (2^25 + 2^13 + 2^12 modulo 2^26). im (index 1) adds k1 and the
   // inverted rows of k2, and the 13 units that the inversion drops.
   for (genvar t = 0; t < 2; t++) begin : g_tree
-    logic [25:0] part [3];
+    logic [27*26-1:0] rows;
+    logic [3*26-1:0]  reduced;
+    logic [25:0]      part [3];
 
-    for (genvar l = 0; l <= 6; l++) begin : g_level
-      localparam int COUNT = rows_after(l);
-
-      logic [25:0] row [COUNT];
-
-      if (l == 0) begin : g_rows
-        for (genvar j = 0; j < 13; j++) begin : g_row
-          assign row[j] = row_1[j];
-          assign row[13+j] = t == 0 ? row_3[j] : ~row_2[j];
-        end
-        assign row[26] = t == 0 ? 26'h200_3000 : 26'd13;
-      end else begin : g_reduce
-        localparam int PREVIOUS = rows_after(l - 1);
-
-        for (genvar g = 0; g < PREVIOUS / 3; g++) begin : g_group
-          assign {row[2*g+1], row[2*g]} = compress(g_level[l-1].row[3*g], g_level[l-1].row[3*g+1], g_level[l-1].row[3*g+2]);
-        end
-        for (genvar r = 0; r < PREVIOUS % 3; r++) begin : g_pass
-          assign row[2*(PREVIOUS/3)+r] = g_level[l-1].row[3*(PREVIOUS/3)+r];
-        end
-      end
+    for (genvar j = 0; j < 13; j++) begin : g_row
+      assign rows[j*26+:26] = row_1[j];
+      assign rows[(13+j)*26+:26] = t == 0 ? row_3[j] : ~row_2[j];
     end
+    assign rows[26*26+:26] = t == 0 ? 26'h200_3000 : 26'd13;
+
+    pcc_carry_save #(.WIDTH(26), .ROWS(27)) u_reduce (
+      .rows    (rows),
+      .reduced (reduced)
+    );
 
     always_ff @(posedge clk) begin
       for (int r = 0; r < 3; r++) begin
-        part[r] <= g_level[6].row[r];
+        part[r] <= reduced[r*26+:26];
       end
     end
   end
@@ -147,13 +122,10 @@ module pcc_accum_lane #(
   end
 
   // Add up and accumulate re (index 0) and im (index 1). Each carry-propagate add is cut into
-  // slices, and the upper slices are formed for both carries into them. The slices carry a keep
-  // attribute, because logic optimization would otherwise fold them back into one long carry
-  // chain. Sums that are formed as conj(y) x to reuse a fixed x operand subtract im, so the lane
-  // accumulates the conjugate back.
+  // kept slices, and the upper slices are formed for both carries into them. Sums that are formed
+  // as conj(y) x to reuse a fixed x operand subtract im, so the lane accumulates the conjugate back.
   for (genvar t = 0; t < 2; t++) begin : g_term
-    logic [25:0] row_sum;
-    logic [25:0] row_carry;
+    logic [25:0] term_sum;
     logic [25:0] term;
     logic        first;
     logic        select;
@@ -162,26 +134,18 @@ module pcc_accum_lane #(
     logic        negate;
     logic [32:0] base;
     logic [32:0] operand;
-    logic        middle_out;
     logic [32:0] next;
 
-    (* keep *) logic [13:0] term_low;
-    (* keep *) logic [12:0] term_high;
-    (* keep *) logic [13:0] term_high_carry;
-    (* keep *) logic [12:0] low;
-    (* keep *) logic [11:0] middle;
-    (* keep *) logic [12:0] middle_carry;
-    (* keep *) logic [10:0] high;
-    (* keep *) logic [11:0] high_carry;
-
     // add the three rows in two slices of 13 bits
-    assign {row_carry, row_sum} = compress(g_tree[t].part[0], g_tree[t].part[1], g_tree[t].part[2]);
-    assign term_low = 14'(row_sum[12:0]) + 14'(row_carry[12:0]);
-    assign term_high = row_sum[25:13] + row_carry[25:13];
-    assign term_high_carry = {row_sum[25:13], 1'b1} + {row_carry[25:13], 1'b1};
+    pcc_slice_add #(.WIDTH(26), .ROWS(3), .LOW_BITS(13), .SLICE_BITS(13)) u_term_add (
+      .rows      ({g_tree[t].part[2], g_tree[t].part[1], g_tree[t].part[0]}),
+      .carry_in  (1'b0),
+      .sum       (term_sum),
+      .carry_out ()
+    );
 
     always_ff @(posedge clk) begin
-      term <= {term_low[13] ? term_high_carry[13:1] : term_high, term_low[12:0]};
+      term <= term_sum;
     end
 
     // add the term into the selected accumulator in three slices of 11 bits
@@ -192,13 +156,13 @@ module pcc_accum_lane #(
     assign negate = t == 1 && im_negate;
     assign base = first ? 33'd0 : (select ? sum1[t] : sum0[t]);
     assign operand = 33'($signed(term ^ {26{negate}}));
-    assign low = 13'({base[10:0], 1'b1}) + 13'({operand[10:0], negate});
-    assign middle = 12'(base[21:11]) + 12'(operand[21:11]);
-    assign middle_carry = 13'({base[21:11], 1'b1}) + 13'({operand[21:11], 1'b1});
-    assign high = base[32:22] + operand[32:22];
-    assign high_carry = {base[32:22], 1'b1} + {operand[32:22], 1'b1};
-    assign middle_out = low[12] ? middle_carry[12] : middle[11];
-    assign next = {middle_out ? high_carry[11:1] : high, low[12] ? middle_carry[11:1] : middle[10:0], low[11:1]};
+
+    pcc_slice_add #(.WIDTH(33), .LOW_BITS(11), .SLICE_BITS(11), .CARRY_IN(1'b1)) u_sum_add (
+      .rows      ({operand, base}),
+      .carry_in  (negate),
+      .sum       (next),
+      .carry_out ()
+    );
 
     always_ff @(posedge clk) begin
       if (load0) sum0[t] <= next;
