@@ -321,7 +321,6 @@ module pcc_replica
       localparam int WIDTH = PRODUCT_BITS + level;
       localparam bit LAST = level == LEVELS - 1;
       localparam int ADD_BITS = LAST ? 34 : WIDTH + 1;
-      localparam int SLICES = (ADD_BITS + SLICE_BITS - 1) / SLICE_BITS;
 
       logic signed [WIDTH-1:0] node_in [COUNT];
       logic signed [WIDTH:0]   node_out [NODES];
@@ -339,7 +338,6 @@ module pcc_replica
           logic [ADD_BITS-1:0] left;
           logic [ADD_BITS-1:0] right;
           logic [ADD_BITS-1:0] sum;
-          logic [SLICES:1]     carry;
 
           if (LAST) begin : g_total
             logic signed [33:0] total;
@@ -382,26 +380,12 @@ module pcc_replica
             end
           end
 
-          for (genvar k = 0; k < SLICES; k++) begin : g_slice
-            localparam int LSB = k * SLICE_BITS;
-            localparam int MSB = LSB + SLICE_BITS < ADD_BITS ? LSB + SLICE_BITS - 1 : ADD_BITS - 1;
-            localparam int BITS = MSB - LSB + 1;
-
-            (* keep *) logic [BITS:0] plain;
-
-            assign plain = (BITS + 1)'(left[MSB:LSB]) + (BITS + 1)'(right[MSB:LSB]);
-
-            if (k == 0) begin : g_first
-              assign sum[MSB:LSB] = plain[BITS-1:0];
-              assign carry[k+1] = plain[BITS];
-            end else begin : g_select
-              (* keep *) logic [BITS+1:0] plus_one;
-
-              assign plus_one = (BITS + 2)'({left[MSB:LSB], 1'b1}) + (BITS + 2)'({right[MSB:LSB], 1'b1});
-              assign sum[MSB:LSB] = carry[k] ? plus_one[BITS:1] : plain[BITS-1:0];
-              assign carry[k+1] = carry[k] ? plus_one[BITS+1] : plain[BITS];
-            end
-          end
+          pcc_slice_add #(.WIDTH(ADD_BITS), .LOW_BITS(SLICE_BITS), .SLICE_BITS(SLICE_BITS)) u_add (
+            .rows      ({right, left}),
+            .carry_in  (1'b0),
+            .sum       (sum),
+            .carry_out ()
+          );
         end else begin : pass
           always_ff @(posedge clk) begin
             node_out[i] <= node_in[2*i];
@@ -472,35 +456,24 @@ module pcc_replica
   // Form the sum of the second half and the difference of the first in slices like the tree, the
   // difference as the inverted operand plus one, and select between them at the end, so that the
   // step half drives only the final select.
-  localparam int GAIN_SLICES = (PRODUCT_BITS + SLICE_BITS - 1) / SLICE_BITS;
+  logic [PRODUCT_BITS-1:0] gain_plus;
+  logic [PRODUCT_BITS-1:0] gain_minus;
 
-  logic [PRODUCT_BITS-1:0] gain_result [2];
+  pcc_slice_add #(.WIDTH(PRODUCT_BITS), .LOW_BITS(SLICE_BITS), .SLICE_BITS(SLICE_BITS)) u_gain_add (
+    .rows      ({gain_mixed_product, gain_plain_hold}),
+    .carry_in  (1'b0),
+    .sum       (gain_plus),
+    .carry_out ()
+  );
 
-  for (genvar j = 0; j < 2; j++) begin : g_gain
-    logic [PRODUCT_BITS-1:0] left;
-    logic [PRODUCT_BITS-1:0] right;
-    logic [GAIN_SLICES:0]    carry;
+  pcc_slice_add #(.WIDTH(PRODUCT_BITS), .LOW_BITS(SLICE_BITS), .SLICE_BITS(SLICE_BITS), .CARRY_IN(1'b1)) u_gain_subtract (
+    .rows      ({~gain_mixed_product, gain_plain_product}),
+    .carry_in  (1'b1),
+    .sum       (gain_minus),
+    .carry_out ()
+  );
 
-    assign left = j == 0 ? gain_plain_hold : gain_plain_product;
-    assign right = j == 0 ? gain_mixed_product : ~gain_mixed_product;
-    assign carry[0] = j == 1;
-
-    for (genvar k = 0; k < GAIN_SLICES; k++) begin : g_slice
-      localparam int LSB = k * SLICE_BITS;
-      localparam int MSB = LSB + SLICE_BITS - 1 < PRODUCT_BITS - 1 ? LSB + SLICE_BITS - 1 : PRODUCT_BITS - 1;
-      localparam int BITS = MSB - LSB + 1;
-
-      (* keep *) logic [BITS:0]   plain;
-      (* keep *) logic [BITS+1:0] plus_one;
-
-      assign plain = (BITS + 1)'(left[MSB:LSB]) + (BITS + 1)'(right[MSB:LSB]);
-      assign plus_one = (BITS + 2)'({left[MSB:LSB], 1'b1}) + (BITS + 2)'({right[MSB:LSB], 1'b1});
-      assign gain_result[j][MSB:LSB] = carry[k] ? plus_one[BITS:1] : plain[BITS-1:0];
-      assign carry[k+1] = carry[k] ? plus_one[BITS+1] : plain[BITS];
-    end
-  end
-
-  assign gain_total = step_half[PROD_STAGE] ? gain_result[0] : gain_result[1];
+  assign gain_total = step_half[PROD_STAGE] ? gain_plus : gain_minus;
 
   always_ff @(posedge clk) begin
     if (!step_half[PROD_STAGE]) begin
@@ -607,31 +580,14 @@ module pcc_replica
   end
 
   // Add the two rows in slices like the tree for the report.
-  localparam int POWER_SLICES = 40 / SLICE_BITS;
+  logic [40:0] power_sum;
 
-  logic [40:0]           power_sum;
-  logic [POWER_SLICES:1] power_carry;
-
-  for (genvar k = 0; k < POWER_SLICES; k++) begin : g_power_slice
-    localparam int LSB = k * SLICE_BITS;
-
-    (* keep *) logic [SLICE_BITS:0] plain;
-
-    assign plain = (SLICE_BITS + 1)'(power_row[LSB+:SLICE_BITS]) + (SLICE_BITS + 1)'(power_carry_row[LSB+:SLICE_BITS]);
-
-    if (k == 0) begin : g_first
-      assign power_sum[LSB+:SLICE_BITS] = plain[SLICE_BITS-1:0];
-      assign power_carry[k+1] = plain[SLICE_BITS];
-    end else begin : g_select
-      (* keep *) logic [SLICE_BITS+1:0] plus_one;
-
-      assign plus_one = (SLICE_BITS + 2)'({power_row[LSB+:SLICE_BITS], 1'b1}) + (SLICE_BITS + 2)'({power_carry_row[LSB+:SLICE_BITS], 1'b1});
-      assign power_sum[LSB+:SLICE_BITS] = power_carry[k] ? plus_one[SLICE_BITS:1] : plain[SLICE_BITS-1:0];
-      assign power_carry[k+1] = power_carry[k] ? plus_one[SLICE_BITS+1] : plain[SLICE_BITS];
-    end
-  end
-
-  assign power_sum[40] = power_carry[POWER_SLICES];
+  pcc_slice_add #(.WIDTH(40), .LOW_BITS(SLICE_BITS), .SLICE_BITS(SLICE_BITS), .CARRY_OUT(1'b1)) u_power_add (
+    .rows      ({power_carry_row, power_row}),
+    .carry_in  (1'b0),
+    .sum       (power_sum[39:0]),
+    .carry_out (power_sum[40])
+  );
 
   // accumulate the segment variance on the first step of a pair
   logic [21:0] var_acc;
