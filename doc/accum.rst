@@ -159,7 +159,9 @@ Each row keeps the inverse of its sign bit in place of a sign extension, and one
 constant row per term restores the sum. No stage holds a carry chain longer than
 14 bits, so the three arithmetic stages have about the same depth. The slices of
 each add carry the ``keep`` attribute, because logic optimization would otherwise
-fold them back into one carry chain as long as the word.
+fold them back into one carry chain as long as the word. The row reductions are
+instances of ``pcc_carry_save`` and the sliced adds of ``pcc_slice_add``, which
+the replica and the solver multipliers use as well.
 
 The first product of each accumulator in a segment overwrites it, so the
 accumulators are never cleared.

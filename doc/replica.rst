@@ -122,7 +122,7 @@ compresses the lane sum and its two words into two words.
 It reads the lane sum from a second register that is loaded one cycle ahead with the sum or with zero
 for a first half, so the half select does not stand in front of the add. No such stage holds a carry chain longer than 16 bits. The slices
 carry the ``keep`` attribute, because logic optimization would otherwise fold them back into one carry
-chain. Its last level also adds the lane's first-half sum on the second half, so the
+chain. The row reductions are instances of ``pcc_carry_save`` and the sliced adds of ``pcc_slice_add``. Its last level also adds the lane's first-half sum on the second half, so the
 lane holds the full sum of a sample once the second half has passed. A single stage then forms S_i
 and S_q, and S_i goes on while S_q waits one cycle, so the stages after it handle one component a
 cycle, I first.

@@ -282,7 +282,7 @@ Schedule and cycle count
 All products go through two pipelined 26 x 26 multipliers with four stages.
 The first stage forms one row per bit of one operand and reduces the 26 rows
 and a constant row, which stands for the sign bits, to three rows in six
-levels of carry-save adders. The second stage adds these to two rows and
+levels of carry-save adders (``pcc_carry_save``). The second stage adds these to two rows and
 resolves the low 17 bits of the product, the third the next 17 bits and the
 fourth the top 18 bits, each slice taking the carry of the slice below. No
 stage holds a carry chain longer than 19 bits. A complex product takes two cycles on the
