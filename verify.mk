@@ -4,7 +4,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 UNITS = regen softmap accum replica solver infra
 
-.PHONY: model cases-check unit fourstate bench-ci early-ci floorplan-ci picture own-checks power-sources power-sources-check outline signoff ci
+.PHONY: model cases-check unit fourstate bench-ci early-ci floorplan-ci picture picture-routed own-checks power-sources power-sources-check outline signoff ci
 
 # Run the model self-tests
 model:
@@ -61,6 +61,11 @@ floorplan-ci: place
 picture: place
 	LAYOUT_DB=$(BUILD_DIR)/place.odb LAYOUT_CSV=$(BUILD_DIR)/layout_boxes.csv $(OPENROAD) scripts/layout_boxes.tcl
 	LAYOUT_CSV=$(BUILD_DIR)/layout_boxes.csv LAYOUT_PNG=runs/placed.png $(PYTHON_EXE) scripts/layout_png.py
+
+# Draw the routed block
+picture-routed: drt
+	LAYOUT_DB=$(BUILD_DIR)/drt.odb LAYOUT_CSV=$(BUILD_DIR)/layout_boxes_drt.csv $(OPENROAD) scripts/layout_boxes.tcl
+	LAYOUT_CSV=$(BUILD_DIR)/layout_boxes_drt.csv LAYOUT_PNG=runs/routed.png $(PYTHON_EXE) scripts/layout_png.py
 
 # Write the bump feed points of each rail from the power grid
 power-sources: pdn

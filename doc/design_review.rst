@@ -95,8 +95,9 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
      - serious
      - The RTL must meet an ideal 1.0 ns clock after placement and its repair; SLVT is held to 24% at the
        base.
-     - the placement runs at 1.0 ns in ``runs/`` (``place_r4`` with scan: -23.4 ps, still missed, and
-       repeated on a clean rebuild in ``cts_r3``)
+     - the placement runs at 1.0 ns in ``runs/``: ``place_r4`` with scan missed by 23.4 ps in single
+       multiplier stages; ``place_r5``, with those stages rebuilt as carry-save rows and sliced adds, meets
+       it at +12.8 ps (SLVT 0.4%)
    * - R13
      - A 166.6 um moment bank under an 84 um correlation bank does not fit a 250 um core.
      - serious

@@ -29,3 +29,6 @@ drt_r1,drt,,,,,,0,,,first attempt killed by the memory limit at 42 GB; second at
 drt_r1,drt (extracted),1.0,-56.7,-767.3,-44.5,,0,,,routed database extracted with the kit's RC rules at the start of the ECO stage
 drt_r1,drt (extracted),1.0395,-33.0,-59.3,-44.5,,0,,,same database at the base period; hold TNS -7978.7 ps
 place_r5,place,1.0,12.8,0.0,,,,31731.2,227760,rebalanced multiplier stages (8871eac); R12 met; base period +34.0 ps
+eco_r1,eco (repair),1.0395,,,,,,,,6 port registers clocked later; 1414 hold buffers for 872 endpoints; first routing attempt rerouted every net over kept wires (3.5 million violations) and was stopped
+eco_r1,eco_route (stopped),,,,,,,,,2604 nets routed; passes 1585 and 303 violations; stopped in pass 3 on DRT-1231 at an unchanged net's scan input
+signoff_r1,sign-off (final from drt_r1),1.0395,-191.5,,-114.4,,0,33787.8,243551,SIGNOFF FAIL; setup misses only from scan_in[15]; router 0 and DRC pass; one open net; IR VDD 3.17%; power 99.1 mW

@@ -7,80 +7,85 @@ sends the frame less the replica to the LDPC decoder. Between decoder passes it 
 expectation-maximization from the decoder's extrinsics. It is one flat ASAP7 block, `pcc`, with nine SRAM macros,
 written in SystemVerilog and implemented with the project's own Yosys and OpenROAD scripts.
 
-![Block after the clock tree and global routing](runs/grt.png)
+![Routed block](runs/routed.png)
 
-*Run `grt_r2` (commit 134ae7e): the block after scan, the clock tree and global routing, 344 x 345 um die.
-The grey bars are the nine SRAM macros (frame banks south-west, moment banks south-east, correlation and
-own-symbol banks north). Registers are coloured by unit: accumulators blue, solver red, regenerator green,
-replica orange, soft mapper purple, APB brown, input ports pink; other cells are light grey, because the
-flat netlist keeps no unit in their names. Drawn by `scripts/layout_boxes.tcl` and `scripts/layout_png.py`
-(`make picture` draws the placed database).*
+*Run `drt_r1` (commit f3449d6, RTL of 8c05636): the block routed in detail, 344 x 345 um die. The grey bars
+are the nine SRAM macros (frame banks south-west, moment banks south-east, correlation and own-symbol banks
+north). Registers are coloured by unit: accumulators blue, solver red, regenerator green, replica orange, soft
+mapper purple, APB brown, input ports pink; other cells are light grey, because the flat netlist keeps no
+unit in their names. Drawn by `scripts/layout_boxes.tcl` and `scripts/layout_png.py` (`make picture-routed`).*
 
 ## Targets and results
 
 Figures come from the commit that the run names. Only the sign-off command's SIGNOFF PASS signs the block
-off. No full sign-off run has been made yet: the block was routed in detail late in this pass, and the
-timing ECO, fill, GDS and sign-off on it are still to come.
+off, and the block is not signed off. The first full sign-off run (`signoff_r1`, `runs/signoff_first.rst`)
+was made on commit 6fea3fa, whose RTL is that of 8c05636, on the routed database filled without the timing
+ECO. It ends SIGNOFF FAIL. The RTL on main has since changed (rebalanced multipliers, shared carry-save
+modules, a bench fix), and that RTL has been placed but not routed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | CI at 134ae7e (`signoff --only bench`) |
+| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | `signoff_r1`; CI at 10032b0 |
 | Inter-pass gap | at most 1,000 cycles | 708 cycles | same |
-| Bench, eleven runs, bit-exact against the model | all pass | all pass | CI at 134ae7e |
-| Coverage, lines and branches | 90% each | 99.3% and 98.5% | `signoff --only coverage`, a588f2b; passes in CI at 134ae7e |
-| Mutants | 26 of 30 and 14 of 20 caught | pass, 6 survivors (4 open) | CI at 134ae7e |
-| No control output unknown after reset (four-state) | none | none | CI at 134ae7e |
-| Crossings | listed and structured | pass on the placed netlist before scan | `signoff --only crossings`, a588f2b |
-| Size | about 50,000 cells; ceiling 150,000 synthesized | 212,546 synthesized, 230,896 placed, 243,551 after global routing | `runs/area.rst`, `place_r4`, `grt_r2` |
+| Bench, eleven runs, bit-exact against the model | all pass | all pass | same |
+| Coverage, lines and branches | 90% each | 99.3% and 98.5% | same |
+| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 90.0% (survivors 1, 6, 95, 108, each argued in `doc/verification.rst`) | same |
+| No control output unknown after reset (four-state) | none | none | same |
+| Gate-level runs from random starts | all pass | 22 of 44 runs pass on each netlist: missed | `signoff_r1`, `gatesim_r1` |
+| Netlist against the RTL | equal | equal to the synthesized netlist (equiv); 8,635 registers differ from the RTL (rtl): missed | `signoff_r1` |
+| Crossings | listed and structured | missed on the chain-15 scan port and a shift-mode entry | `signoff_r1` |
+| Size | about 50,000 cells; ceiling 150,000 synthesized | 212,546 synthesized (216,827 with the rebalanced multipliers): missed | `signoff_r1`; `place_r5` |
 | Tap count L | 6 to 10, nearest 50,000 cells | 6 | `runs/taps.rst` |
-| Full scan in 16 chains, one domain each | 16 chains | 15 of 1,760 or 1,761 flops (clk), 1 of 1,278 (pclk); shift simulation passes after global routing | `place_r4`; `grt_r2` |
-| Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | -23.4 ps on 391 endpoints: missed | `place_r4`, repeated at 13cd937 |
-| Setup at 1.0395 ns after placement | at least 0 ps | +16.1 ps | same |
-| Setup at 1.0395 ns after the tree | at least 0 ps | -17.5 ps on three port registers: missed | `cts_r3`, 13cd937 |
-| Setup at 1.0395 ns after global routing | at least 0 ps | -51.4 ps: missed | `grt_r2`, 134ae7e |
-| Hold at SS and FF after global routing | at least 0 ps | -0.6 ps | same |
-| Global routing overflow | none | none (M2 30%, M3 31% used) | same |
-| SLVT share | at most 24% at the base | 5.38% | own figure on `grt_r2` |
-| Utilization | 52% | 50.09% | own figure on `grt_r2` |
-| Clock skew over every sink of clk | at most 80 ps | 211.0 ps (placement estimate): missed | own figure on `grt_r2` |
-| Standard-cell idle power | at most 15% of full load | 5.8% (estimate from RTL activity) | own figure, `cts_r2` |
-| Static IR drop per rail | at most 3% | 1.39% VDD, 1.53% VSS (estimate: macro power only, at the floorplan) | `floorplan_first` |
-| Detailed routing | no violation | 0 after 7 passes (51,334 after the first), 1,372,793 um, 0 antenna violations; router's own count | `drt_r1`, f3449d6 |
-| DRC, LVS, power, IR at the workload, port registers against the mean arrival, full sign-off in both modes | see the specification | not made | |
+| Full scan in 16 chains, one domain each | 16 chains | 15 of 1,760 or 1,761 flops (clk), 1 of 1,278 (pclk); shift simulation passes on the final database | `place_r4`; own check on `signoff_r1`'s database |
+| Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | +12.8 ps: met | `place_r5`, 8871eac |
+| Setup at 1.0395 ns, SS, TT and FF, both modes | at least 0 ps | -191.5 ps at SS on 3 endpoints from `scan_in[15]`; every other endpoint meets | `signoff_r1` |
+| Hold, SS, TT and FF, both modes | at least 0 ps | -114.4 ps at SS (250 scan endpoints), -90.7 ps at FF (708): missed | same |
+| Port registers against the mean clock arrival | within 5% of the period | 61.2 ps against 52.0 ps (42 of 246): missed | same |
+| Clock skew over every sink of clk | at most 80 ps | 128.9 ps (own figure, extracted wires): missed | own check on `signoff_r1`'s database |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 72 data pins up to 4.21 ns, 2 clock pins at 74.1 ps: missed | `signoff_r1` |
+| Global routing overflow | none | none | `grt_r2` |
+| Routing, DRC | no violation, no stock-exceeding DRC class | router 0, DRC pass; one open net (the always-on tie net) | `signoff_r1` |
+| LVS | clean | one open net, the same: missed | same |
+| Static IR drop per rail, bump feed points | at most 3% | VDD 3.17%: missed; VSS 2.77% | same |
+| Power at the workload | (reported) | 99.1 mW at 962 MHz, TT, 31.9 mW of it in the macros | same |
+| Standard-cell idle power | at most 15% of full load | 6.1% | own check on `signoff_r1`'s database |
+| SLVT share | at most 24% at the base | 5.38% | same |
+| Utilization | 52% | 50.09% | `signoff_r1` |
+| Outline at 52% utilization | near square | core 333.72 x 333.72 um, die 338.04 x 338.04 um (from `signoff_r1`'s 57,886 um2 of cells, taps and macros); not yet in the limits | `signoff_r1` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the bit-exact model, every unit at full size, the testbench with
-eleven runs that pass bit for bit, coverage and mutants in CI, the four-state reset run, the constraints
-in both modes, and the flow through synthesis, floorplan, power grid, scan insertion, placement, the
-clock tree and global routing, with a CI check of the floorplan and scan targets and a scan shift
-simulation through every chain, and detailed routing without violations. The stages after it (the timing
-ECO, fill and GDS) and `make signoff` are written but not yet run to the end, and sign-off's IR check is fed at the bump points
-(`signoff/power_sources.toml`, 49 points a rail on a 50 um pitch).
+eleven runs that pass bit for bit, coverage and mutants in CI, the four-state reset run, the constraints in
+both modes, the flow from synthesis to GDS with a saved database after each stage, the CI check of the
+floorplan and scan targets, the scan shift simulation through every chain, and one full sign-off run in
+both modes at SS, TT and FF, read in `runs/signoff_first.rst`. The 1.0 ns gate after placement (R12) is met
+on the current RTL. Sign-off's IR check is fed at the bump points (`signoff/power_sources.toml`, 49 points a
+rail on a 50 um pitch).
 
-Open:
-- The block is routed in detail without violations (`runs/drt_first.rst`; the first attempt was killed at
-  the machine's memory limit of 47 GB, the router's peak is 42 GB). The timing ECO on it, fill, GDS, the
-  full sign-off run in both modes, the figures at TT and FF, power, IR, DRC and LVS are not made.
+Open, each with its figure in `signoff/pending`:
+- Gate-level runs: from two of the four random starts the residuals differ from the model from the first
+  sample on. The bench first took beats before the core reset had acted, which is fixed; the runs after that
+  fix still fail, so some state that the reset does not set reaches the residuals (`runs/signoff_first.rst`).
+  The RTL bench starts every register at zero and does not see it.
+- The netlist-to-RTL check finds 8,635 registers whose next states differ; the cause is not found.
+- One open net: the always-on gates' tie net was routed while their enables were disconnected for the timer.
+  Global routing now ties them first; the block has not been routed again.
+- Hold misses on scan paths and the port-register and clock skew misses come from the routed database
+  without a timing ECO. The ECO stage repairs hold (1,414 buffers), but its routing stops on DRT-1231
+  (`runs/eco_first.rst`), so the final database is filled from detailed routing (`FINAL_SOURCE = drt`).
+- The chain-15 scan ports are budgeted against clk in func mode, although that chain runs on pclk.
+- IR drop on VDD is 3.17% at the east edge; slews of about 4.2 ns on one soft-mapper product are untraced.
 - The block is about four times the planned 50,000 cells and above the sign-off ceiling of 150,000
-  synthesized cells (`signoff/pending`, `runs/area.rst`). The multipliers that one symbol per cycle needs
-  set the floor. The router's memory follows from the same size.
-- The 1.0 ns gate after placement misses by 23.4 ps with scan flops (`runs/place_r4.rst`).
-- The base period misses by 17.5 ps after the tree and by 51.4 ps after global routing, on port
-  registers whose input logic is deep (`ext_first` and `smp_first` pass about twelve gates, because the
-  area mapping shares the counter's carry chain with the beat select) and which sit early in the
-  always-on branch (`runs/cts_r3.rst`, `runs/grt_r2.rst`). The ECO stage delays their clocks; the RTL
-  fix is not made.
-- Clock skew over every sink of clk misses 80 ps in the own estimate (211 ps), and the estimate disagrees
-  with the flow's branch means; the figure on extracted parasitics has not been made.
-- The RTL is not frozen and the outline is not fixed, because the port logic, the frame numbers below
-  and the size are still open. `scripts/outline.tcl` writes the outline and pin table once they are.
+  synthesized cells (`runs/area.rst`). The router's memory (about 42 GB) follows from the same size.
 - Three cases of the second review reading (a core reset alone can pair frames wrongly or leave the decoder
-  waiting) need frame numbers on the streams and a first-sample marker on the residual port; they are
-  listed in `signoff/pending` and `doc/design_review.rst`.
-- Four surviving mutants have no killing test yet (`doc/verification.rst`).
+  waiting) need frame numbers on the streams and a first-sample marker on the residual port; this revision
+  does not have them (`doc/design_review.rst`).
+- The RTL is not frozen, because the frame numbers and the gate-level and RTL mismatches above are open.
+  The outline in the table is what 52% gives on the routed design; it joins the limits at the freeze.
+- No row in `runs/signoff.csv` yet, so sign-off's record check fails.
 - The requirements' 1.0 GHz ECO revision is not started.
-- CI takes about 47 minutes at four threads (the aim is 20), most of it in global placement and placement
+- CI takes about 50 minutes at four threads (the aim is 20), most of it in global placement and placement
   of the full block.
 
 ## Running it
@@ -101,13 +106,14 @@ nothing, an illegal macro or an unconnected supply), runs `signoff run --early` 
 and checks the floorplan and scan targets on the legalized placement.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `ir`, `scan`, `global`, `stitch`, `place`, `cts`, `grt`,
-`drt`, `eco`, `final` and `gds` (each stage saves a database under `build/pcc/` and reruns only when the content
-of its inputs changes), `make figures` (the own figures on a database, `FIGURE_DB=...`), `make unit`,
+`drt`, `rcx`, `eco`, `eco_route`, `final` and `gds` (each stage saves a database or extraction under
+`build/pcc/` and reruns only when the content of its inputs changes; `final` fills the database that
+`FINAL_SOURCE` names, `drt` by default, or `eco_route`), `make figures` (the own figures on a database, `FIGURE_DB=...`), `make unit`,
 `make model` and `make signoff`, which rebuilds the block to GDS, runs the whole sign-off and then the own
 checks (four-state run, scan shift simulation, figures). `scripts/scan_shift/run.sh` runs the scan shift
 simulation on any database (`SCAN_DB=...`). `make power-sources` writes the bump feed points from the power
-grid, `make power-sources-check` compares them with the committed file, and `make outline` writes the
-outline and pin table of the final database.
+grid, `make power-sources-check` compares them with the committed file, `make outline` writes the
+outline and pin table of the final database, and `make picture-routed` draws the routed block.
 
 ## Layout of the repository
 
