@@ -97,7 +97,8 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
        base.
      - the placement runs at 1.0 ns in ``runs/``: ``place_r4`` with scan missed by 23.4 ps in single
        multiplier stages; ``place_r5``, with those stages rebuilt as carry-save rows and sliced adds, meets
-       it at +12.8 ps (SLVT 0.4%)
+       it at +12.8 ps (SLVT 0.4%); the placement of CI at 10032b0 misses it by 26.9 ps on the two port paths
+       from ``ext_first`` alone, which need registered ports
    * - R13
      - A 166.6 um moment bank under an 84 um correlation bank does not fit a 250 um core.
      - serious

@@ -58,3 +58,15 @@ solver's quotient write path, which the rebalancing did not touch) and closed al
 
 R12 is met at placement on this RTL. The frame numbers on the streams (``runs/ports_r1.rst``) came after
 this run and were not placed with it, and the clock tree, routing and sign-off were not run on it.
+
+The placement that CI made at 10032b0, with the same multipliers built from the shared carry-save and
+sliced-add modules (equivalent unit by unit), reads::
+
+   period_ns 1.0000 wns_ps -26.9 tns_ps -40.7
+   period_ns 1.0395 wns_ps -3.2 tns_ps -3.2
+   port       u_ingress          1     -26.9  ext_first -> u_ingress.ext_count[11]$_SDFF_PP0_/D
+   port       top                1     -13.8  ext_first -> ext_ready$_SDFFE_PP0P_/D
+
+Only the two paths from the input ``ext_first`` fail. Their depth depends on how ABC shares the beat
+counter's carry chain with the take select, which changed between the two netlists, so R12 stays open
+until the ports register their pins before any decision.

@@ -32,3 +32,5 @@ place_r5,place,1.0,12.8,0.0,,,,31731.2,227760,rebalanced multiplier stages (8871
 eco_r1,eco (repair),1.0395,,,,,,,,6 port registers clocked later; 1414 hold buffers for 872 endpoints; first routing attempt rerouted every net over kept wires (3.5 million violations) and was stopped
 eco_r1,eco_route (stopped),,,,,,,,,2604 nets routed; passes 1585 and 303 violations; stopped in pass 3 on DRT-1231 at an unchanged net's scan input
 signoff_r1,sign-off (final from drt_r1),1.0395,-191.5,,-114.4,,0,33787.8,243551,SIGNOFF FAIL; setup misses only from scan_in[15]; router 0 and DRC pass; one open net; IR VDD 3.17%; power 99.1 mW
+place_ci_10032b0,place (CI),1.0,-26.9,-40.7,,,,31736.9,227980,shared carry-save modules (10032b0); only ext_first -> ext_count[11] and ext_ready fail; base period -3.2 ps
+gatesim_r1,gatesim (bench of 909f371),1.0395,,,,,,,,synthesized 33 of 44 runs pass, final 22 of 44; seeds 1 and 3 fail from the first pass after reset

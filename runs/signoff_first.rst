@@ -39,8 +39,8 @@ Each miss is listed in ``signoff/pending`` with its figure.
 * gatesim: every failing run starts from a random state (seeds 1 and 3) in which ``res_valid`` is high in the
   first clock edges, before the core reset has reached it, and the bench took those beats as residuals 0 to 2
   of frame 0. All runs from seed 2 and from all ones pass. The bench now takes no residual until the reset
-  has been held for the edges in which the specification lets the ready and valid outputs fall; see the run
-  ``gatesim_r1`` below.
+  has been held for the edges in which the specification lets the ready and valid outputs fall. The run
+  ``gatesim_r1`` below shows that this was not the whole cause.
 * lvs and parasitics: the always-on gates' enables are disconnected for the timer during global routing, so
   their tie net got no guide to ``u_icg_aon.u_icg/ENA`` and was routed without it. The global routing stage
   now ties the enables before its last incremental route. Not yet rerouted.
@@ -62,3 +62,33 @@ Each miss is listed in ``signoff/pending`` with its figure.
 * clocks: 42 port registers lie more than 5% of the period from the mean arrival, the earliest
   ``u_ingress.xin_llr2[0]`` 61.2 ps early. The always-on branch's spread (about 230 ps in the flow) is the
   cause, as for the own clock skew figure (128.9 ps on this database).
+
+Gate-level runs again
+---------------------
+
+Run ``gatesim_r1`` is ``signoff run signoff/pcc.toml --only gatesim -j 6`` on the same databases, with the
+bench of 909f371 (no residual taken before the reset has acted) applied to 6fea3fa. It took 2,165 s::
+
+   FAIL  gatesim      0 of 22 items passed, 2165 s
+   fail synth/test=workload: fails from seed1: ... [36.244 us] ERROR frame 0 pass 1 sample 0:
+        residual fb0e8a, expected f8ff32
+   fail synth/test=stalls,seed=1: fails from seed1: ... ERROR watchdog: test stalls still running
+        after 395 us (sample frame 1 beat 0, sink frame 0 pass 1 sample 0, decoder frame 0 pass 1 beat 0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Runs that pass (of 44)
+     - Failing starts
+   * - synthesized
+     - 33
+     - seed 1 (all eleven runs)
+   * - final
+     - 22
+     - seeds 1 and 3 (all eleven runs each)
+
+Every run from seed 2 and from all ones passes on both netlists. From the failing starts the first residual
+after reset is already wrong, or the block produces no residual at all and the run ends on its watchdog.
+So some state that neither reset sets decides the first pass, and the RTL bench, which starts every
+register at zero, cannot see it. The register or memory concerned has not been found.

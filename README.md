@@ -31,13 +31,13 @@ modules, a bench fix), and that RTL has been placed but not routed.
 | Coverage, lines and branches | 90% each | 99.3% and 98.5% | same |
 | Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 90.0% (survivors 1, 6, 95, 108, each argued in `doc/verification.rst`) | same |
 | No control output unknown after reset (four-state) | none | none | same |
-| Gate-level runs from random starts | all pass | 22 of 44 runs pass on each netlist: missed | `signoff_r1`, `gatesim_r1` |
+| Gate-level runs from random starts | all pass | 33 of 44 on the synthesized netlist, 22 of 44 on the final one: missed | `gatesim_r1` (bench of 909f371 on 6fea3fa) |
 | Netlist against the RTL | equal | equal to the synthesized netlist (equiv); 8,635 registers differ from the RTL (rtl): missed | `signoff_r1` |
 | Crossings | listed and structured | missed on the chain-15 scan port and a shift-mode entry | `signoff_r1` |
 | Size | about 50,000 cells; ceiling 150,000 synthesized | 212,546 synthesized (216,827 with the rebalanced multipliers): missed | `signoff_r1`; `place_r5` |
 | Tap count L | 6 to 10, nearest 50,000 cells | 6 | `runs/taps.rst` |
 | Full scan in 16 chains, one domain each | 16 chains | 15 of 1,760 or 1,761 flops (clk), 1 of 1,278 (pclk); shift simulation passes on the final database | `place_r4`; own check on `signoff_r1`'s database |
-| Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | +12.8 ps: met | `place_r5`, 8871eac |
+| Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | +12.8 ps at 8871eac; -26.9 ps at 10032b0 on the two port paths from `ext_first`, every stage inside the units met: missed | `place_r5`; CI placement at 10032b0 |
 | Setup at 1.0395 ns, SS, TT and FF, both modes | at least 0 ps | -191.5 ps at SS on 3 endpoints from `scan_in[15]`; every other endpoint meets | `signoff_r1` |
 | Hold, SS, TT and FF, both modes | at least 0 ps | -114.4 ps at SS (250 scan endpoints), -90.7 ps at FF (708): missed | same |
 | Port registers against the mean clock arrival | within 5% of the period | 61.2 ps against 52.0 ps (42 of 246): missed | same |
@@ -59,21 +59,25 @@ Closed: the specification (`doc/`), the bit-exact model, every unit at full size
 eleven runs that pass bit for bit, coverage and mutants in CI, the four-state reset run, the constraints in
 both modes, the flow from synthesis to GDS with a saved database after each stage, the CI check of the
 floorplan and scan targets, the scan shift simulation through every chain, and one full sign-off run in
-both modes at SS, TT and FF, read in `runs/signoff_first.rst`. The 1.0 ns gate after placement (R12) is met
-on the current RTL. Sign-off's IR check is fed at the bump points (`signoff/power_sources.toml`, 49 points a
+both modes at SS, TT and FF, read in `runs/signoff_first.rst`. Every stage inside the units meets the
+1.0 ns gate after placement (R12). Sign-off's IR check is fed at the bump points (`signoff/power_sources.toml`, 49 points a
 rail on a 50 um pitch).
 
 Open, each with its figure in `signoff/pending`:
-- Gate-level runs: from two of the four random starts the residuals differ from the model from the first
-  sample on. The bench first took beats before the core reset had acted, which is fixed; the runs after that
-  fix still fail, so some state that the reset does not set reaches the residuals (`runs/signoff_first.rst`).
-  The RTL bench starts every register at zero and does not see it.
+- Gate-level runs: from some random starts the first residual after reset is wrong or none comes at all.
+  The bench first took beats before the core reset had acted, which is fixed; the runs after that fix still
+  fail, so some state that neither reset sets decides the first pass (`runs/signoff_first.rst`). The RTL
+  bench starts every register at zero and does not see it. This is a design fault to find before freeze.
 - The netlist-to-RTL check finds 8,635 registers whose next states differ; the cause is not found.
 - One open net: the always-on gates' tie net was routed while their enables were disconnected for the timer.
   Global routing now ties them first; the block has not been routed again.
 - Hold misses on scan paths and the port-register and clock skew misses come from the routed database
   without a timing ECO. The ECO stage repairs hold (1,414 buffers), but its routing stops on DRT-1231
   (`runs/eco_first.rst`), so the final database is filled from detailed routing (`FINAL_SOURCE = drt`).
+- R12 and the base period miss at placement on the current RTL only on the paths from `ext_first` to
+  `u_ingress.ext_count[11]` and `ext_ready` (-26.9 ps at 1.0 ns, -3.2 ps at the base period, CI placement
+  at 10032b0), where area mapping shares the beat counter's carry chain with the take select. A port that
+  registers its pins before any decision removes these paths; it is not in this revision.
 - The chain-15 scan ports are budgeted against clk in func mode, although that chain runs on pclk.
 - IR drop on VDD is 3.17% at the east edge; slews of about 4.2 ns on one soft-mapper product are untraced.
 - The block is about four times the planned 50,000 cells and above the sign-off ceiling of 150,000
