@@ -62,6 +62,12 @@ capturing edge.
      - clk
      - 40%
      - Sample, I in bits 11:0, Q in bits 23:12, 12-bit signed each
+   * - ``smp_frame``
+     - in
+     - 4
+     - clk
+     - 40%
+     - Frame number, read with a frame's first beat
    * - ``sym_valid``
      - in
      - 1
@@ -86,6 +92,12 @@ capturing edge.
      - clk
      - 50%
      - Four 4-bit own symbols, lowest first
+   * - ``sym_frame``
+     - in
+     - 4
+     - clk
+     - 50%
+     - Frame number, read with a frame's first beat
    * - ``ext_valid``
      - in
      - 1
@@ -111,6 +123,20 @@ capturing edge.
      - 40%
      - Three 16-bit LLRs, LLR0 (label bit 0) in bits 15:0, LLR1 in 31:16,
        LLR2 in 47:32
+   * - ``ext_frame``
+     - in
+     - 4
+     - clk
+     - 40%
+     - ``res_frame`` of the pass that the transfer answers, read with the
+       beat that carries ``ext_first``
+   * - ``ext_pass``
+     - in
+     - 2
+     - clk
+     - 40%
+     - ``res_pass`` of that pass, read with the beat that carries
+       ``ext_first``
    * - ``res_valid``
      - out
      - 1
@@ -123,6 +149,12 @@ capturing edge.
      - clk
      - 40%
      - Decoder can take a residual
+   * - ``res_first``
+     - out
+     - 1
+     - clk
+     - 45%
+     - Beat carries sample 0 of a pass
    * - ``res_last``
      - out
      - 1
@@ -135,6 +167,18 @@ capturing edge.
      - clk
      - 45%
      - Residual, I in bits 11:0, Q in bits 23:12, 12-bit signed each
+   * - ``res_frame``
+     - out
+     - 4
+     - clk
+     - 45%
+     - Frame number of the pass, the same on every beat of it
+   * - ``res_pass``
+     - out
+     - 2
+     - clk
+     - 45%
+     - Pass number, 1 to 3, the same on every beat of the pass
    * - ``pclk``
      - in
      - 1
@@ -224,11 +268,13 @@ which both valid and ready are high. Once you raise valid you must hold it and
 the beat's data until the beat moves. Ready outputs come from flops next to
 their pins and may fall without a beat moving.
 
-Each stream carries a framing bit. The block uses it to find the start of a
-frame after any reset, so your source must set it on the first beat of every
-frame (samples and own symbols) and of every transfer (extrinsics), and must
-leave it clear on every other beat. A first bit on a later beat of a frame is
-taken as ordinary data.
+Each stream carries a framing bit. Your source must set it on the first beat
+of every frame (samples and own symbols) and of every transfer (extrinsics),
+and must leave it clear on every other beat. When a port opens, it takes and
+drops beats until one with its first bit set, so the block finds the start of
+a frame after any reset. A first bit on a later beat of a frame is taken as
+ordinary data. Every stream also carries a frame number, which lets the block
+pair frames and transfers again after a core reset (see `Frame numbers`_).
 
 Own symbols are 4 bits: bits 2:0 give the PSK phase index p of the symbol
 e^(j pi p/4), and bit 3 marks a blank symbol of amplitude 0. A frame carries
@@ -294,8 +340,8 @@ while its port is closed waits at the port with valid high.
      - low
      - low
    * - load
-     - high until sample 8191 is taken
-     - high until beat 1029 is taken
+     - high until sample 8191 of the kept frame is taken
+     - high until beat 1029 of the kept frame is taken
      - low
    * - initial estimate, gaps, passes
      - low
@@ -304,23 +350,112 @@ while its port is closed waits at the port with valid high.
    * - decoder wait and transfer
      - low
      - low
-     - high until extrinsic 4095 is taken
+     - high until extrinsic 4095 of the kept transfer is taken
 
 At the start of a load both input ports open in the cycle after the sequencer
 starts the load. Each port then takes and drops beats until one with its
 first bit set, takes that beat as sample 0 (or own-symbol beat 0), and closes
 after exactly 8,192 samples (or 1,030 own-symbol beats). The two ports run
-independently, and the initial estimate starts once both are complete. The
-extrinsic port opens in the same way at the end of each pass, takes and drops
-beats until one with ``ext_first`` set, and closes after exactly 4,096
-extrinsics. It keeps one extrinsic a cycle flowing with no gaps of its own,
-because ready is computed from the count of the current cycle.
+independently, except that the port whose frame has the older number drops
+it and goes on to the next. The initial estimate starts once both ports hold a
+complete frame and the two numbers are equal. The extrinsic port opens in the
+same way at the end of each pass, takes and drops beats until the first beat
+of the transfer that answers the pass, and closes after exactly 4,096
+extrinsics. It takes one extrinsic a cycle with no gaps of its own.
 
-The residual port sends 8,192 samples in each pass, with ``res_last`` on
-sample 8191. If you hold ``res_ready`` low during a pass, the block stops at
-the next pair of samples once its residual buffer is full, and every unit
-waits with it. The pass resumes with no loss when ``res_ready`` returns, and
-the stalled cycles lengthen the frame.
+The residual port sends 8,192 samples in each pass, with ``res_first`` on
+sample 0 and ``res_last`` on sample 8191. If you hold ``res_ready`` low during
+a pass, the block stops at the next pair of samples once its residual buffer
+is full, and every unit waits with it. The pass resumes with no loss when
+``res_ready`` returns, and the stalled cycles lengthen the frame.
+
+Frame numbers
+-------------
+
+A core reset aborts the frame in the block, while the sources and the decoder
+go on where they were. The streams therefore carry numbers with which the
+block pairs a frame's samples with its own symbols again, and the decoder's
+transfers with the passes that they answer.
+
+Your sample and own-symbol sources number the frames that they send. Each
+frame gets a 4-bit number one greater, modulo 16, than the frame before it, and
+the samples and the own symbols of one frame get the same number. The number
+goes on ``smp_frame`` or ``sym_frame``. The block reads it only on the beat
+that it takes as a frame's first beat, so its value on every other beat does
+not matter.
+
+At a load each input port finds a frame by its first bit and notes the
+frame's number. Once both ports have a number, the block compares them. If the
+numbers differ, the frame with the older number is dropped. The sample frame
+is the older when (``sym_frame`` - ``smp_frame``) mod 16 is 1 to 8, and the
+own-symbol frame when it is 9 to 15. The port whose frame is dropped takes and
+drops beats until its next first bit, keeps that frame and compares again. If
+that port had already closed, its ready output rises again no later than the
+third rising edge of ``clk`` after the edge at which the other port's first
+beat moved. The load ends once both ports hold a complete frame and the
+numbers are equal.
+
+This order is exact while the two numbers differ by at most 7. Sources that
+start in step give equal numbers at every load, and each load that a core
+reset cuts short can leave the two streams at most one more frame apart (see
+:doc:`plan`). The frames are therefore paired correctly after up to seven
+loads in a row that core resets cut short. After more, a load can pair frames
+that lie 16 apart, and the sources must be restarted together.
+
+The block sends the number of the frame that it runs on ``res_frame`` and the
+pass number (1, 2 or 3) on ``res_pass`` with every residual. Both are the same
+on every beat of a pass. Like ``res_first``, ``res_last`` and ``res_data``,
+they are valid while ``res_valid`` is high and are held with the beat while
+``res_ready`` is low.
+
+Your decoder returns that tag on ``ext_frame`` and ``ext_pass`` with the
+first beat of the transfer that answers the pass. When the extrinsic port
+opens for transfer p of frame f, it takes and drops beats until one with
+``ext_first`` set, ``ext_frame`` equal to f and ``ext_pass`` equal to p, and
+takes that beat as extrinsic 0. A first beat with any other tag is dropped
+with the rest of its transfer, since none of its later beats carries a first
+bit. The block reads ``ext_frame`` and ``ext_pass`` only on a beat with
+``ext_first`` set while the port looks for a transfer. A first bit inside a
+transfer is ordinary data, whatever its tag.
+
+Your decoder must also meet two rules, because a core reset can end a pass or
+leave a transfer unanswered:
+
+- When a residual with ``res_first`` arrives before the ``res_last`` of the
+  pass in progress, the decoder discards the residuals of that pass and starts
+  the new pass with this residual.
+- The decoder keeps taking residuals while one of its transfers waits at the
+  extrinsic port. A transfer that answers a pass of an aborted frame is
+  dropped only when the port next opens, which is after the next pass.
+
+The table lists every case in which the block drops beats. DROP is bit 2 of
+IRQ_STATUS and raises ``irq`` when bit 2 of IRQ_ENABLE is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Beats dropped
+     - Seen over APB
+   * - A port opens in the middle of a frame or transfer
+     - Every beat before the next first bit
+     - nothing
+   * - The sample frame's number is the older at a load
+     - Every beat of that frame, up to the next ``smp_first``
+     - SMP_DROPS plus 1, DROP
+   * - The own-symbol frame's number is the older at a load
+     - Every beat of that frame, up to the next ``sym_first``
+     - SYM_DROPS plus 1, DROP
+   * - A first extrinsic beat carries another tag
+     - That beat and every beat up to the next ``ext_first``
+     - EXT_DROPS plus 1, DROP
+   * - A first bit inside a frame or transfer
+     - none, the beat is data
+     - nothing
+   * - A core reset ends a pass before ``res_last``
+     - none at the block, the decoder discards the part it holds
+     - CORE_RESET
 
 Configuration registers
 -----------------------
@@ -480,12 +615,42 @@ start of a frame.
      - CORE_RESET
      - 0
      - R/W1C. A core reset was seen
+   * -
+     -
+     - 2
+     - DROP
+     - 0
+     - R/W1C. A frame or transfer was dropped for its number
    * - 0x110
      - IRQ_ENABLE
-     - 1:0
+     - 2:0
      - IRQ_ENABLE
      - 0
-     - RW. Enables for the two IRQ_STATUS bits
+     - RW. Enables for the three IRQ_STATUS bits
+   * - 0x114
+     - STREAM
+     - 7:0
+     - SMP_DROPS
+     - 0
+     - R. Sample frames dropped for an older number, wraps
+   * -
+     -
+     - 15:8
+     - SYM_DROPS
+     - 0
+     - R. Own-symbol frames dropped for an older number, wraps
+   * -
+     -
+     - 23:16
+     - EXT_DROPS
+     - 0
+     - R. Transfers dropped for another tag, wraps
+   * -
+     -
+     - 27:24
+     - FRAME
+     - 0
+     - R. Number of the frame that the last load kept
 
 The HB and HV defaults are the 8-point half-sample Lagrange interpolator
 (-5, 49, -245, 1225, 1225, -245, 49, -5)/2048 and its squared taps. The PULSE
@@ -500,12 +665,15 @@ is a flop and follows IRQ_STATUS and IRQ_ENABLE one ``pclk`` cycle later. A
 cause that arrives in the same cycle as a write of 1 to its bit stays set.
 CORE_RESET is set in every ``pclk`` cycle in which the core reset is seen, so
 a clear written during a core reset has no effect. FRAME_DONE is set when the
-status of a completed frame arrives in the ``pclk`` domain.
+status of a completed frame arrives in the ``pclk`` domain, and DROP when the
+status that reports a dropped frame or transfer arrives.
 
-STATUS and CLAMP are copies of the core's status. A new copy is sent whenever
-the core's status changes or a frame completes, and it arrives about 4
-``pclk`` cycles later. While either reset is asserted FRAMES_DONE, SEQ_USED,
-BUSY, CLAMPED and CLAMP read 0.
+STATUS, CLAMP and STREAM are copies of the core's status. A new copy is sent
+whenever the core's status changes or a frame completes, and it arrives about
+4 ``pclk`` cycles later. While either reset is asserted FRAMES_DONE, SEQ_USED,
+BUSY, CLAMPED, CLAMP and STREAM read 0. The counts in STREAM return to 0 at a
+core reset, so after one they count the drops with which the streams were
+paired again.
 
 Core-side registers
 -------------------
@@ -586,7 +754,8 @@ Requests that meet have the outcomes below.
        high and ``apb_prdata`` 0.
    * - Input beats outside their phase
      - They wait at the port (ready low) until the port opens. At the next
-       load or transfer the port drops beats until a first bit.
+       load or transfer the port drops beats until a first bit, and then
+       keeps or drops the frame or transfer by its number (`Frame numbers`_).
    * - ``res_ready`` low through a pass
      - The pass stalls, nothing is lost, and the frame is longer by the
        stalled cycles.
@@ -650,19 +819,24 @@ fewer than 4 ``clk`` cycles.
        commit is dropped (COMMIT_WAITING reads 0), and NEED_COMMIT and
        CORE_RESET are set. The pending and committed sets, COMMIT_SEQ and
        IRQ_ENABLE keep their values. Core-side reads complete with an error.
-       Each input port drops beats until a first bit at its next load or
-       transfer.
+       Each input port closes and forgets the frame number it held. At its
+       next load or transfer it drops beats until a first bit, the next load
+       compares the two streams' numbers afresh, and a transfer from before
+       the reset is dropped by its tag. A pass in progress ends without
+       ``res_last``, and the first residual after the reset carries
+       ``res_first``. The counts and FRAME in STREAM return to 0.
    * - ``presetn`` alone
      - Every APB register returns to its reset value, a pending commit is
        dropped and any access in progress is abandoned. The core keeps its
-       copy and finishes its frame. A status change or a frame completion
-       during the reset is not reported, and the next status copy after the
-       release brings STATUS up to date.
+       copy and finishes its frame. A status change, a frame completion or a
+       drop during the reset is not reported, and the next status copy after
+       the release brings STATUS and STREAM up to date.
    * - both
      - Everything returns to its reset value. NEED_COMMIT and CORE_RESET are
        set only if ``rst_n`` stays low for at least one ``pclk`` cycle after
        ``presetn`` rises. You must commit before the first frame in any case,
-       since ENABLE resets to 0.
+       since ENABLE resets to 0. The streams are paired again as after
+       ``rst_n`` alone.
 
 In test mode (``test_mode`` high) both pins drive their resets directly,
 bypassing the synchronizers, so that scan controls every reset.
@@ -672,7 +846,13 @@ Throughput figure
 
 The testbench prints ``FIGURE frame_cycles N`` for a frame run with sources
 and sinks that never stall. N counts ``clk`` cycles from the cycle in which
-sample 0 of the frame is accepted to the cycle in which the final solve ends,
-less the cycles in which the extrinsic port waits for the first extrinsic of
-each transfer. N must be at most 91,000. The schedule above gives at most
+sample 0 of the frame that the load keeps is accepted to the cycle in which
+the final solve ends, less the cycles in which the extrinsic port is open
+before the first extrinsic of the transfer that it keeps. Those cycles
+include any transfer that the port drops, because they are the decoder's
+time. N must be at most 91,000. The schedule above gives at most
 90,272 cycles (8,192 + 16,640 + 4 x 1,000 + 3 x 16,384 + 3 x 4,096).
+
+The frame numbers add no cycle. When the two streams' numbers are equal and
+every transfer carries the tag of its pass, each port opens, takes and closes
+in the same cycles as it would without the numbers.

@@ -122,7 +122,7 @@ Units
    * - input ports
      - ``pcc_ingress``
      - samples to the frame memory, own symbols to the own-symbol memory and the edge register,
-       extrinsic skid buffer, frame read port
+       frame-number and tag checks, extrinsic skid buffer, frame read port
    * - reference regenerator
      - ``pcc_regen``
      - own-symbol fetch, table-based pulse shaper, Farrow fine delay, NCO and rotation
@@ -159,7 +159,8 @@ Frame schedule
      - What moves
    * - load
      - 8,192
-     - samples at one per cycle into the frame memory, own symbols (1,030 beats) alongside
+     - samples at one per cycle into the frame memory, own symbols (1,030 beats) alongside; a frame whose
+       number is older than the other stream's is dropped and the load goes on with the next
    * - initial estimate
      - 16,384 + 240
      - one token every 4 cycles (one sample per 2 cycles); R_aa, R_ar and R_rr per segment into the
@@ -177,7 +178,8 @@ Frame schedule
    * - transfer p
      - 4,096
      - extrinsics at one symbol per cycle; moments written; R_ab, R_bb and R_br accumulated at two samples
-       per cycle; segment s reweighted once pair 256s+255 is complete, which needs symbol 256s+259
+       per cycle; segment s reweighted once pair 256s+255 is complete, which needs symbol 256s+259; a
+       transfer tagged for another pass is dropped first
    * - gap p
      - under 1,000
      - flush four zero symbols, reweight segment 15, solve, start pass p+1 (after transfer 3, the final
@@ -186,6 +188,37 @@ Frame schedule
 A frame therefore takes at most about 90,300 cycles, decoder time aside. The testbench prints
 ``FIGURE frame_cycles N``, counted as :doc:`interface` describes, and the goal ``bench_frame_cycles`` is at
 most 91,000. A gap is counted from the last extrinsic accepted to the first residual of the next pass.
+
+Frame numbers
+-------------
+
+The framing bits find the start of a frame after a reset, but not which frame it is. A core reset alone
+aborts the frame in the block while the sources and the decoder go on, and three faults followed from that.
+The sample and own-symbol ports could each find the start of a different frame, so that every later frame
+paired samples with the wrong symbols. The decoder could send the extrinsics of a pass of the aborted frame,
+which the block took as the next frame's transfer. And the decoder could hold part of a pass that never
+ended, fill its buffer with the next pass and wait for the block while the block waited for it.
+
+The streams therefore carry numbers. Each sample and own-symbol frame carries a 4-bit frame number with its
+first beat, and a load drops frames from the stream with the older number until the two are equal. Every
+residual carries the frame number and the pass number (1 to 3), which the decoder returns with the first
+beat of its transfer, and the extrinsic port drops a transfer whose tag is not that of the pass just sent.
+``res_first`` marks the first residual of each pass, so that the decoder can discard a pass that a core
+reset cut short. The exact rules are in :doc:`interface`.
+
+Four bits are enough for the frame number. The block takes a frame from each stream before either source
+can offer the next, so without a core reset the two numbers at a load are equal. Let frame k be the last
+frame that a completed load kept. A port stopped by a core reset drops at most the rest of its frame at
+the next load and keeps the one after it, so the newest frame kept in each later load is at most one past
+the newest kept in the load before. Neither port keeps a frame older than k + 1, so after R loads in a
+row are cut short, the two numbers that meet differ by at most R. Four bits order two numbers exactly while
+they differ by at most 7, which covers seven such loads in a row. The tag needs only equality. A transfer
+of an aborted frame is dropped at the first transfer after the reset, and the frame then running is 1 to
+R + 1 frames newer, which looks equal modulo 16 only after 15 loads in a row are cut short.
+
+The numbers add 8 pins on the west edge and 13 on the east edge, for 54 and 91 in all. The pin spans of
+:doc:`floorplan` are about 122 um and 169 um long on the present 340 um core, room for some 300 and 420
+pins at the 0.4 um pin spacing.
 
 Memories
 --------
@@ -278,8 +311,11 @@ ends of every crossing is held in reset while either reset is asserted. Every fl
 because ASAP7's scan flops have no asynchronous reset. test_mode bypasses the synchronizers.
 
 A core reset alone aborts the frame, returns the core's copy of the configuration to its defaults, and
-sets NEED_COMMIT. An APB reset alone returns the registers to their defaults while the core finishes its
-frame on its loaded copy. The behaviour of each reset and its minimum length are given in
+sets NEED_COMMIT. The streams are then paired again by their numbers: the next load compares the two frame
+numbers afresh, the extrinsic port drops a transfer of the aborted frame by its tag, and the next pass
+starts with ``res_first``, on which the decoder discards any part of a pass that it holds. An APB reset
+alone returns the registers to their defaults while the core finishes its frame on its loaded copy, and
+changes nothing in the streams. The behaviour of each reset and its minimum length are given in
 :doc:`interface`.
 
 DFT
@@ -330,6 +366,26 @@ res_ready takes the extrinsics' 40%, since it comes from the same decoder. Every
 with scan flops, clock gates, OCV and uncertainty and an ideal 1.0 ns clock, setup slack must be at least
 zero. The SRAM read takes 218 ps and its setup and hold are 50 ps, which is why each macro's inputs and
 outputs are registered next to it.
+
+Each input port registers all of its pins in a port register next to them in every cycle. In front of
+that register stand only the AND of valid with ready, which marks a beat that moved, and on the extrinsic
+port the 6-bit equality of ``ext_frame`` and ``ext_pass`` with the tag of the pass just sent. That tag is
+held in a register while the port is open, and the one-bit result is registered with the beat, so no pin
+passes more than three gate levels before a flop. The keep decision is made in the next cycle from the
+port register and the port's state flops: a beat is kept when the port is filling a frame or transfer, or
+when it carries the first bit (on the extrinsic port with a matching tag) while the port looks for one.
+Ready looks one beat ahead, so that it falls at the edge at which the last beat moves. It counts the beat
+held in the port register as well as those already counted, from comparisons of the count that are
+themselves registered.
+
+The two frame numbers are compared away from this path. A kept first beat loads its number into the
+port's number register, the next cycle registers which of the two numbers is the older, and the cycle
+after that the older port returns to looking for a first bit. The beats that the older port takes in the
+meantime go to memory and are overwritten, because a load ends only with a complete frame from each
+stream. An extrinsic beat cannot be taken back like this, since the soft mapper consumes it at once, which
+is why its tag is compared in front of the port register. The port register replaces the register that
+held a taken beat before, so the numbers must add no cycle to a frame whose numbers match, and the
+workload figures stay as measured.
 
 Flops and clock buffers are LVT. Logic uses RVT, LVT and SLVT, with SLVT at most 24% of the cells in the
 base revision, so that an ECO touching at most 4% of the instances cannot break the 28% cap.
