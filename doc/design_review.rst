@@ -122,9 +122,9 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
      - L is set from the first synthesis and the core is sized from that count.
      - the cell counts per L in ``runs/``
 
-A second reading of the plan against the requirements found the cases below. Those marked open need a
-frame number on the input and output streams, which adds ports, and stand in ``signoff/pending`` until
-that change is reviewed and built.
+A second reading of the plan against the requirements found the cases below. The fixes for S1 to S3 add
+ports, which :doc:`interface` specifies under Frame numbers. They are not yet in the RTL or the bench, so
+the three cases stand in ``signoff/pending`` until they are built and their tests pass.
 
 .. list-table::
    :header-rows: 1
@@ -140,22 +140,35 @@ that change is reviewed and built.
        Each port then drops beats until its own first bit, so the sample port takes frame 5 and the
        symbol port frame 6, and every later frame pairs samples with the wrong symbols.
      - serious
-     - Open. A frame number from the sources beside smp_first and sym_first would let the load drop whole
-       frames from the older stream until the numbers match.
-     - not built; listed as open
+     - Specified, not built. The sources send a 4-bit frame number (``smp_frame``, ``sym_frame``) with each
+       frame's first beat. At a load the frame with the older number is dropped, its port opening again if
+       it had closed, until both ports hold complete frames with equal numbers. SMP_DROPS and SYM_DROPS
+       count the drops, and DROP can raise ``irq``.
+     - planned: bench ``test=core_reset`` with ``rst_n`` alone after all 1,030 own-symbol beats of a frame
+       and before its first sample, then the next frame checked against the model and SMP_DROPS read as 1;
+       a new run ``test=frame_numbers`` with the sources started one to seven frames apart in each
+       direction and numbers wrapping from 15 to 0
    * - S2
      - After a core reset in pass 2 of frame 5, the decoder, which was not reset, sends frame 5's
        extrinsics with ext_first set, and the block takes them as frame 6's transfer 1.
      - serious
-     - Open. The frame and pass numbers would travel with each residual pass and return with ext_first,
-       and a transfer that does not match would be dropped.
-     - not built; listed as open
+     - Specified, not built. Every residual carries ``res_frame`` and ``res_pass``, the decoder returns them
+       on ``ext_frame`` and ``ext_pass`` with ``ext_first``, and a first beat with another tag is dropped
+       with the rest of its transfer. The tag is compared in front of the port register. EXT_DROPS counts
+       the drops, and DROP can raise ``irq``.
+     - planned: bench ``test=core_reset`` with ``rst_n`` alone while the decoder works on pass 2, after
+       which the decoder sends that frame's transfer 2; the block must drop it, read EXT_DROPS as 1 and
+       match the model on the next frame; ``test=frame_numbers`` with a transfer of a wrong pass
    * - S3
      - A core reset after 5,000 residuals of a pass leaves the decoder without res_last; its buffer fills
        with the next pass and both sides can wait for each other.
      - serious
-     - Open. A res_first marker on sample 0 of each pass would let the decoder drop a partial pass.
-     - not built; listed as open
+     - Specified, not built. ``res_first`` marks sample 0 of every pass. A decoder that sees it before the
+       ``res_last`` of the pass in progress discards that pass, and it keeps taking residuals while one of
+       its transfers waits at the extrinsic port.
+     - planned: bench ``test=core_reset`` with ``rst_n`` alone after 5,000 residuals of pass 2 and a
+       decoder model that keeps to both rules; the first residual after the reset must carry ``res_first``
+       and the next frame's tag, and the frame must match the model
    * - S4
      - A reset asserted asynchronously a few picoseconds before a clock edge reaches running synchronous
        logic through D, and a ready output drops inside a source's setup window.
