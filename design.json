@@ -85,6 +85,7 @@
       "+test=stalls +seed=2",
       "+test=apb",
       "+test=core_reset",
+      "+test=frame_numbers",
       "+test=apb_reset",
       "+test=both_resets",
       "+test=reset_min +seed=3",

@@ -9,9 +9,15 @@ module pcc_tb;
   localparam int SYMBOLS = FRAME_SYMBOLS;
   localparam int SYM_BEATS = 1030;
   localparam int RESULT_WORDS = 2 * TAPS + 3;
-  localparam int MAX_FRAMES = 4;
   localparam int CFG_LINES = 128;
   localparam int GAP_LIMIT = 1000;
+
+  // bench capacity
+  localparam int MAX_CASES = 3;
+  localparam int MAX_FRAMES = 8;
+  localparam int MAX_STREAM = 32;
+  localparam int MAX_DROPS = 16;
+  localparam int NUMBERS = 16;
 
   // register map
   localparam logic [11:0] A_CTRL = 12'h000;
@@ -23,15 +29,22 @@ module pcc_tb;
   localparam logic [11:0] A_CLAMP = 12'h108;
   localparam logic [11:0] A_IRQ_STATUS = 12'h10C;
   localparam logic [11:0] A_IRQ_ENABLE = 12'h110;
+  localparam logic [11:0] A_STREAM = 12'h114;
   localparam logic [11:0] A_TAP = 12'h200;
   localparam logic [11:0] A_GAIN_I = 12'h280;
   localparam logic [11:0] A_GAIN_Q = 12'h284;
   localparam logic [11:0] A_PHASE = 12'h28C;
 
+  // IRQ_STATUS and IRQ_ENABLE bits
+  localparam logic [31:0] IRQ_FRAME_DONE = 32'h1;
+  localparam logic [31:0] IRQ_CORE_RESET = 32'h2;
+  localparam logic [31:0] IRQ_DROP = 32'h4;
+
   // reset and handshake timing from the interface specification
   localparam real RESET_MIN_NS = 40.0;
   localparam int READY_DROP_EDGES = 4;
   localparam int READY_HOLD_EDGES = 4;
+  localparam int REOPEN_EDGES = 3;
   localparam int CFG_WAITS = 0;
   localparam int CORE_WAITS_MAX = 16;
   localparam int APB_TIMEOUT = 200;
@@ -43,6 +56,11 @@ module pcc_tb;
   localparam real APB_DRIVE_NS = 1.0;
   localparam int IDLE_CYCLES = 6000;
 
+  // beats that carry a stray first bit in the frame_numbers run
+  localparam int STRAY_SAMPLE = 4000;
+  localparam int STRAY_SYM_BEAT = 500;
+  localparam int STRAY_EXTRINSIC = 2000;
+
   // ports
   logic clk;
   logic rst_n;
@@ -50,18 +68,25 @@ module pcc_tb;
   logic smp_ready;
   logic smp_first;
   logic [23:0] smp_data;
+  logic [3:0] smp_frame;
   logic sym_valid;
   logic sym_ready;
   logic sym_first;
   logic [15:0] sym_data;
+  logic [3:0] sym_frame;
   logic ext_valid;
   logic ext_ready;
   logic ext_first;
   logic [47:0] ext_data;
+  logic [3:0] ext_frame;
+  logic [1:0] ext_pass;
   logic res_valid;
   logic res_ready;
+  logic res_first;
   logic res_last;
   logic [23:0] res_data;
+  logic [3:0] res_frame;
+  logic [1:0] res_pass;
   logic pclk;
   logic presetn;
   logic apb_psel;
@@ -85,18 +110,25 @@ module pcc_tb;
     .smp_ready(smp_ready),
     .smp_first(smp_first),
     .smp_data(smp_data),
+    .smp_frame(smp_frame),
     .sym_valid(sym_valid),
     .sym_ready(sym_ready),
     .sym_first(sym_first),
     .sym_data(sym_data),
+    .sym_frame(sym_frame),
     .ext_valid(ext_valid),
     .ext_ready(ext_ready),
     .ext_first(ext_first),
     .ext_data(ext_data),
+    .ext_frame(ext_frame),
+    .ext_pass(ext_pass),
     .res_valid(res_valid),
     .res_ready(res_ready),
+    .res_first(res_first),
     .res_last(res_last),
     .res_data(res_data),
+    .res_frame(res_frame),
+    .res_pass(res_pass),
     .pclk(pclk),
     .presetn(presetn),
     .apb_psel(apb_psel),
@@ -122,17 +154,17 @@ module pcc_tb;
   bit setup_done;
   real watchdog_ns;
 
-  // frame plan and expected data
-  string plan [MAX_FRAMES];
-  int plan_count;
-  logic [24:0] smp_mem [MAX_FRAMES * SAMPLES];
-  logic [16:0] sym_mem [MAX_FRAMES * SYM_BEATS];
-  logic [48:0] ext_mem [MAX_FRAMES * 3 * SYMBOLS];
-  logic [23:0] res_mem [MAX_FRAMES * 3 * SAMPLES];
-  logic [31:0] result_mem [MAX_FRAMES * RESULT_WORDS];
-  logic [15:0] clamp_mem [MAX_FRAMES];
-  logic [43:0] cfg_mem [MAX_FRAMES * CFG_LINES];
-  int cfg_count [MAX_FRAMES];
+  // cases and their expected data
+  string case_name [MAX_CASES];
+  int case_count;
+  logic [24:0] smp_mem [MAX_CASES * SAMPLES];
+  logic [16:0] sym_mem [MAX_CASES * SYM_BEATS];
+  logic [48:0] ext_mem [MAX_CASES * 3 * SYMBOLS];
+  logic [23:0] res_mem [MAX_CASES * 3 * SAMPLES];
+  logic [31:0] result_mem [MAX_CASES * RESULT_WORDS];
+  logic [15:0] clamp_mem [MAX_CASES];
+  logic [43:0] cfg_mem [MAX_CASES * CFG_LINES];
+  int cfg_count [MAX_CASES];
 
   // file images with a marker bit above each line
   logic [27:0] smp_file [SAMPLES];
@@ -141,6 +173,28 @@ module pcc_tb;
   logic [27:0] res_file [SAMPLES];
   logic [35:0] reg_file [RESULT_WORDS + 1];
   logic [47:0] cfg_file [CFG_LINES];
+
+  // frame numbers that each source sends, and the case that each number carries
+  int smp_numbers [MAX_STREAM];
+  int sym_numbers [MAX_STREAM];
+  int smp_frames;
+  int sym_frames;
+  int number_case [NUMBERS];
+
+  // frames that the loads keep, indexed in the order of the loads
+  int kept_frames;
+  int kept_number [MAX_FRAMES];
+  int kept_case [MAX_FRAMES];
+  int kept_smp [MAX_FRAMES];
+  int kept_sym [MAX_FRAMES];
+  int set_case [MAX_FRAMES];
+
+  // expected STREAM fields and DROP bit
+  int expect_smp_drops;
+  int expect_sym_drops;
+  int expect_ext_drops;
+  int expect_number;
+  bit expect_drop_irq;
 
   // results
   int errors;
@@ -227,7 +281,7 @@ module pcc_tb;
     $fclose(fd);
   endtask
 
-  task automatic load_case(input int f, input string name);
+  task automatic load_case(input int c, input string name);
     string dir;
     string path;
     int bad;
@@ -240,13 +294,13 @@ module pcc_tb;
     require_file(path);
     for (int i = 0; i < CFG_LINES; i++) cfg_file[i] = 48'hFFFF_FFFF_FFFF;
     $readmemh(path, cfg_file);
-    cfg_count[f] = -1;
+    cfg_count[c] = -1;
     for (int i = 0; i < CFG_LINES; i++) begin
       entry = cfg_file[i];
-      if (cfg_count[f] < 0 && entry[43:0] == 44'hFFF_0000_0000) cfg_count[f] = i;
-      if (cfg_count[f] < 0) cfg_mem[f * CFG_LINES + i] = entry[43:0];
+      if (cfg_count[c] < 0 && entry[43:0] == 44'hFFF_0000_0000) cfg_count[c] = i;
+      if (cfg_count[c] < 0) cfg_mem[c * CFG_LINES + i] = entry[43:0];
     end
-    if (cfg_count[f] < 0) fail($sformatf("%s has no end line", path));
+    if (cfg_count[c] < 0) fail($sformatf("%s has no end line", path));
 
     // read the sample and own-symbol streams
     path = {dir, "smp.hex"};
@@ -255,7 +309,7 @@ module pcc_tb;
     $readmemh(path, smp_file);
     for (int n = 0; n < SAMPLES; n++) begin
       if (smp_file[n][27]) bad++;
-      smp_mem[f * SAMPLES + n] = smp_file[n][24:0];
+      smp_mem[c * SAMPLES + n] = smp_file[n][24:0];
     end
 
     path = {dir, "sym.hex"};
@@ -264,7 +318,7 @@ module pcc_tb;
     $readmemh(path, sym_file);
     for (int n = 0; n < SYM_BEATS; n++) begin
       if (sym_file[n][19]) bad++;
-      sym_mem[f * SYM_BEATS + n] = sym_file[n][16:0];
+      sym_mem[c * SYM_BEATS + n] = sym_file[n][16:0];
     end
 
     // read the extrinsics and expected residuals of each pass
@@ -275,7 +329,7 @@ module pcc_tb;
       $readmemh(path, ext_file);
       for (int j = 0; j < SYMBOLS; j++) begin
         if (ext_file[j][51]) bad++;
-        ext_mem[(f * 3 + p) * SYMBOLS + j] = ext_file[j][48:0];
+        ext_mem[(c * 3 + p) * SYMBOLS + j] = ext_file[j][48:0];
       end
 
       path = {dir, $sformatf("res%0d.hex", p + 1)};
@@ -284,7 +338,7 @@ module pcc_tb;
       $readmemh(path, res_file);
       for (int n = 0; n < SAMPLES; n++) begin
         if (res_file[n][27]) bad++;
-        res_mem[(f * 3 + p) * SAMPLES + n] = res_file[n][23:0];
+        res_mem[(c * 3 + p) * SAMPLES + n] = res_file[n][23:0];
       end
     end
 
@@ -295,13 +349,33 @@ module pcc_tb;
     $readmemh(path, reg_file);
     for (int i = 0; i <= RESULT_WORDS; i++) begin
       if (reg_file[i][35]) bad++;
-      if (i < RESULT_WORDS) result_mem[f * RESULT_WORDS + i] = reg_file[i][31:0];
+      if (i < RESULT_WORDS) result_mem[c * RESULT_WORDS + i] = reg_file[i][31:0];
     end
-    clamp_mem[f] = reg_file[RESULT_WORDS][15:0];
+    clamp_mem[c] = reg_file[RESULT_WORDS][15:0];
 
     if (bad != 0) fail($sformatf("case %s: %0d lines missing", name, bad));
-    plan[f] = name;
-    note($sformatf("frame %0d: case %s, %0d register writes, clamp %04h", f, name, cfg_count[f], clamp_mem[f]));
+    case_name[c] = name;
+    if (c >= case_count) case_count = c + 1;
+    note($sformatf("case %0d: %s, %0d register writes, clamp %04h", c, name, cfg_count[c], clamp_mem[c]));
+  endtask
+
+  // Give the frames numbered first, first + 1, ... the cases listed, in turn.
+  task automatic number_cases(input int first, input int count, input int cases);
+    for (int i = 0; i < count; i++) number_case[(first + i) % NUMBERS] = i % cases;
+  endtask
+
+  // Append frames to the streams of the sample source, the own-symbol source, or both.
+  task automatic send_frames(input bit samples, input bit symbols, input int first, input int count);
+    for (int i = 0; i < count; i++) begin
+      if (samples) begin
+        smp_numbers[smp_frames] = (first + i) % NUMBERS;
+        smp_frames++;
+      end
+      if (symbols) begin
+        sym_numbers[sym_frames] = (first + i) % NUMBERS;
+        sym_frames++;
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -461,14 +535,14 @@ module pcc_tb;
   // ------------------------------------------------------------------
   // configuration and status
 
-  task automatic configure(input int f);
+  task automatic configure(input int c);
     logic [43:0] entry;
     logic [31:0] ctrl;
     ctrl = 32'h0;
 
     // write the set, then set ENABLE in CTRL
-    for (int i = 0; i < cfg_count[f]; i++) begin
-      entry = cfg_mem[f * CFG_LINES + i];
+    for (int i = 0; i < cfg_count[c]; i++) begin
+      entry = cfg_mem[c * CFG_LINES + i];
       apb_write(entry[43:32], entry[31:0], 1'b0);
       if (entry[43:32] == A_CTRL) ctrl = entry[31:0];
     end
@@ -496,6 +570,14 @@ module pcc_tb;
 
   task automatic read_status(output logic [31:0] data);
     apb_read(A_STATUS, data, 1'b0);
+  endtask
+
+  function automatic logic [31:0] stream_expected();
+    return {4'h0, 4'(expect_number), 8'(expect_ext_drops), 8'(expect_sym_drops), 8'(expect_smp_drops)};
+  endfunction
+
+  task automatic check_stream(input string what);
+    apb_expect(A_STREAM, 32'hFFFF_FFFF, stream_expected(), what);
   endtask
 
   // ------------------------------------------------------------------
@@ -577,8 +659,9 @@ module pcc_tb;
         fail($sformatf("unknown control output: smp_ready %b sym_ready %b ext_ready %b res_valid %b irq %b",
                        smp_ready, sym_ready, ext_ready, res_valid, irq));
       end
-      if (res_valid === 1'b1 && ($isunknown(res_last) || $isunknown(res_data))) begin
-        fail($sformatf("unknown residual data %b %h", res_last, res_data));
+      if (res_valid === 1'b1 && ($isunknown({res_first, res_last, res_frame, res_pass}) || $isunknown(res_data))) begin
+        fail($sformatf("unknown residual beat: first %b last %b frame %b pass %b data %h",
+                       res_first, res_last, res_frame, res_pass, res_data));
       end
     end
   end
@@ -588,125 +671,359 @@ module pcc_tb;
   end
 
   // ------------------------------------------------------------------
-  // sample source
+  // load model
 
-  int smp_frame;
+  // A load pairs the two streams from the next first beat of each: while the numbers differ, the frame
+  // with the older number is dropped. Each drop is counted once the first beats of both frames compared
+  // have moved, which is when the block can first see it.
+  bit loading;
+  int load_frame;
+  int drop_smp_at [MAX_DROPS];
+  int drop_sym_at [MAX_DROPS];
+  bit drop_samples [MAX_DROPS];
+  int drops_planned;
+  int drops_seen;
+  bit unpaired_noted;
+
+  int smp_index;
   int smp_beat;
-  longint unsigned first_sample_cycle [MAX_FRAMES];
+  int sym_index;
+  int sym_beat;
+
+  // With plan set, the drops are recorded for count_drops.
+  function automatic bit pair_streams(input bit plan, output int smp_at, output int sym_at);
+    int distance;
+    int drops;
+    smp_at = smp_index + (smp_beat != 0 ? 1 : 0);
+    sym_at = sym_index + (sym_beat != 0 ? 1 : 0);
+    drops = 0;
+    while (smp_at < smp_frames && sym_at < sym_frames && smp_numbers[smp_at] != sym_numbers[sym_at]
+           && drops < MAX_DROPS) begin
+      distance = (sym_numbers[sym_at] - smp_numbers[smp_at]) & (NUMBERS - 1);
+      if (plan) begin
+        drop_smp_at[drops] = smp_at;
+        drop_sym_at[drops] = sym_at;
+        drop_samples[drops] = distance <= 8;
+      end
+      if (distance <= 8) begin
+        smp_at++;
+      end else begin
+        sym_at++;
+      end
+      drops++;
+    end
+    if (plan) begin
+      drops_planned = drops;
+      drops_seen = 0;
+    end
+    return smp_at < smp_frames && sym_at < sym_frames && smp_numbers[smp_at] == sym_numbers[sym_at];
+  endfunction
+
+  task automatic start_load();
+    int smp_at;
+    int sym_at;
+    loading = 1'b1;
+    load_frame = -1;
+    if (!pair_streams(1'b1, smp_at, sym_at)) begin
+      if (!unpaired_noted) note("a load starts with no pair of frames left to send");
+      unpaired_noted = 1'b1;
+      return;
+    end
+    if (kept_frames == MAX_FRAMES) begin
+      fail("more loads than the bench can follow");
+      finish_run();
+    end
+    load_frame = kept_frames;
+    kept_frames++;
+    kept_number[load_frame] = smp_numbers[smp_at];
+    kept_case[load_frame] = number_case[smp_numbers[smp_at]];
+    kept_smp[load_frame] = smp_at;
+    kept_sym[load_frame] = sym_at;
+    note($sformatf("frame %0d: load starts, keeps number %0d (%s) after %0d drops", load_frame,
+                   kept_number[load_frame], case_name[kept_case[load_frame]], drops_planned));
+    if (kept_case[load_frame] != set_case[load_frame]) begin
+      fail($sformatf("frame %0d: the set committed is that of %s", load_frame, case_name[set_case[load_frame]]));
+    end
+  endtask
+
+  function automatic bit smp_started(input int index);
+    return smp_index > index || (smp_index == index && smp_beat > 0);
+  endfunction
+
+  function automatic bit sym_started(input int index);
+    return sym_index > index || (sym_index == index && sym_beat > 0);
+  endfunction
+
+  task automatic count_drops();
+    while (drops_seen < drops_planned && smp_started(drop_smp_at[drops_seen]) && sym_started(drop_sym_at[drops_seen])) begin
+      if (drop_samples[drops_seen]) begin
+        expect_smp_drops++;
+      end else begin
+        expect_sym_drops++;
+      end
+      expect_drop_irq = 1'b1;
+      drops_seen++;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // sample and own-symbol sources
+
+  bit smp_hold;
+  bit stray_first;
   int smp_accepted;
+  int sym_accepted;
+  int port_errors;
+  longint unsigned first_sample_cycle [MAX_FRAMES];
+
+  function automatic bit kept_smp_frame(input int index);
+    return loading && load_frame >= 0 && index == kept_smp[load_frame];
+  endfunction
+
+  function automatic bit kept_sym_frame(input int index);
+    return loading && load_frame >= 0 && index == kept_sym[load_frame];
+  endfunction
+
+  // Check that an input beat moved inside a load and not past the frame that the load keeps.
+  task automatic check_input_beat(input string port, input int index, input int beat, input int kept);
+    if (!loading || (load_frame >= 0 && index > kept)) begin
+      port_errors++;
+      if (port_errors <= 4) begin
+        fail($sformatf("%s port took beat %0d of stream frame %0d outside the frame that the load keeps",
+                       port, beat, index));
+      end
+    end
+  endtask
 
   always @(posedge clk) begin
-    bit taken;
-    taken = smp_valid && smp_ready;
-    if (taken) begin
-      if (smp_beat == 0) first_sample_cycle[smp_frame] = cycle;
+    bit smp_taken;
+    bit sym_taken;
+    smp_taken = smp_valid && smp_ready;
+    sym_taken = sym_valid && sym_ready;
+
+    // a load starts when an input port opens
+    if (!loading && (smp_ready || sym_ready)) begin
+      if (sink_frame < kept_frames) begin
+        fail($sformatf("an input port opened while frame %0d is in progress", sink_frame));
+        loading = 1'b1;
+        load_frame = -1;
+      end else begin
+        start_load();
+      end
+    end
+
+    // follow each source through its frames
+    if (smp_taken) begin
+      check_input_beat("sample", smp_index, smp_beat, load_frame >= 0 ? kept_smp[load_frame] : 0);
+      if (kept_smp_frame(smp_index) && smp_beat == 0) first_sample_cycle[load_frame] = cycle;
       smp_accepted++;
       smp_beat++;
       if (smp_beat == SAMPLES) begin
         smp_beat = 0;
-        smp_frame++;
+        smp_index++;
       end
     end
+    if (sym_taken) begin
+      check_input_beat("own-symbol", sym_index, sym_beat, load_frame >= 0 ? kept_sym[load_frame] : 0);
+      sym_accepted++;
+      sym_beat++;
+      if (sym_beat == SYM_BEATS) begin
+        sym_beat = 0;
+        sym_index++;
+      end
+    end
+    count_drops();
+
+    // the load ends with both kept frames complete
+    if (loading && load_frame >= 0 && smp_index > kept_smp[load_frame] && sym_index > kept_sym[load_frame]) begin
+      loading = 1'b0;
+      expect_number = kept_number[load_frame];
+      note($sformatf("frame %0d: loaded", load_frame));
+    end
+
+    // drive the next beats
     #(DRIVE_NS);
-    if (smp_valid && !taken) begin
+    if (smp_valid && !smp_taken) begin
       // hold the beat
-    end else if (smp_frame < plan_count && !stall_now(0)) begin
+    end else if (smp_index < smp_frames && !(smp_hold && smp_beat == 0) && !stall_now(0)) begin
       smp_valid = 1'b1;
-      {smp_first, smp_data} = smp_mem[smp_frame * SAMPLES + smp_beat];
+      {smp_first, smp_data} = smp_mem[number_case[smp_numbers[smp_index]] * SAMPLES + smp_beat];
+      smp_frame = smp_first ? 4'(smp_numbers[smp_index]) : 4'(draw(0));
+      if (stray_first && smp_beat == STRAY_SAMPLE && kept_smp_frame(smp_index)) begin
+        smp_first = 1'b1;
+        smp_frame = 4'(draw(0));
+      end
     end else begin
       smp_valid = 1'b0;
       {smp_first, smp_data} = 25'(draw(0));
+      smp_frame = 4'(draw(0));
+    end
+
+    if (sym_valid && !sym_taken) begin
+      // hold the beat
+    end else if (sym_index < sym_frames && !stall_now(1)) begin
+      sym_valid = 1'b1;
+      {sym_first, sym_data} = sym_mem[number_case[sym_numbers[sym_index]] * SYM_BEATS + sym_beat];
+      sym_frame = sym_first ? 4'(sym_numbers[sym_index]) : 4'(draw(1));
+      if (stray_first && sym_beat == STRAY_SYM_BEAT && kept_sym_frame(sym_index)) begin
+        sym_first = 1'b1;
+        sym_frame = 4'(draw(1));
+      end
+    end else begin
+      sym_valid = 1'b0;
+      {sym_first, sym_data} = 17'(draw(1));
+      sym_frame = 4'(draw(1));
     end
   end
 
   // ------------------------------------------------------------------
-  // own-symbol source
+  // extrinsic port model
 
-  int sym_frame;
-  int sym_beat;
+  // The port opens at the end of every pass of the frame in progress, drops beats until a first beat
+  // tagged with that frame's number and pass, and then takes 4,096.
+  typedef enum int {PORT_CLOSED, PORT_LOOKING, PORT_FILLING} port_state_t;
 
-  always @(posedge clk) begin
-    bit taken;
-    taken = sym_valid && sym_ready;
-    if (taken) begin
-      sym_beat++;
-      if (sym_beat == SYM_BEATS) begin
-        sym_beat = 0;
-        sym_frame++;
+  port_state_t xport_state;
+  int xport_frame;
+  int xport_number;
+  int xport_pass;
+  int xport_beats;
+  int ext_accepted;
+  int ext_moved;
+  longint unsigned wait_cycles [MAX_FRAMES];
+  longint unsigned last_ext_cycle [MAX_FRAMES][3];
+
+  task automatic take_extrinsic(input bit keep);
+    ext_moved++;
+    if (keep) begin
+      xport_state = PORT_FILLING;
+      xport_beats = 1;
+      ext_accepted++;
+    end else if (xport_state == PORT_FILLING) begin
+      xport_beats++;
+      ext_accepted++;
+      if (xport_beats == SYMBOLS) begin
+        last_ext_cycle[xport_frame][xport_pass - 1] = cycle;
+        xport_state = PORT_CLOSED;
+        note($sformatf("frame %0d: transfer %0d taken", xport_frame, xport_pass));
       end
-    end
-    #(DRIVE_NS);
-    if (sym_valid && !taken) begin
-      // hold the beat
-    end else if (sym_frame < plan_count && !stall_now(1)) begin
-      sym_valid = 1'b1;
-      {sym_first, sym_data} = sym_mem[sym_frame * SYM_BEATS + sym_beat];
+    end else if (xport_state == PORT_LOOKING) begin
+      if (ext_first) begin
+        expect_ext_drops++;
+        expect_drop_irq = 1'b1;
+        note($sformatf("frame %0d: transfer tagged %0d/%0d offered for %0d/%0d, to be dropped",
+                       xport_frame, ext_frame, ext_pass, xport_number, xport_pass));
+      end
     end else begin
-      sym_valid = 1'b0;
-      {sym_first, sym_data} = 17'(draw(1));
+      port_errors++;
+      if (port_errors <= 4) fail("extrinsic taken while the port should be closed");
     end
-  end
+  endtask
 
   // ------------------------------------------------------------------
   // decoder model
 
+  // The decoder answers each complete pass with a transfer tagged by the pass's res_frame and res_pass.
+  // It discards a pass that res_first cuts short, and it takes residuals whatever waits at its
+  // extrinsic port.
   int decoder_wait;
   bit decoder_random_wait;
-  int queue_frame [16];
+  bit decoder_wrong_pass;
+  int queue_number [16];
   int queue_pass [16];
   longint unsigned queue_release [16];
   int queue_head;
   int queue_tail;
-  bit ext_active;
-  int ext_frame;
-  int ext_pass;
-  int ext_beat;
-  int ext_accepted;
-  int pass_frame;
-  longint unsigned wait_cycles [MAX_FRAMES];
-  longint unsigned last_ext_cycle [MAX_FRAMES][3];
+  int dec_count;
+  int dec_number;
+  int dec_pass;
+  int dec_discards;
+  bit xfer_active;
+  int xfer_number;
+  int xfer_pass;
+  int xfer_beat;
 
-  task automatic queue_transfer(input int f, input int p);
+  task automatic queue_transfer(input int number, input int pass);
     int delay;
     delay = decoder_random_wait ? int'(draw(3) % (decoder_wait + 1)) : decoder_wait;
-    queue_frame[queue_tail % 16] = f;
-    queue_pass[queue_tail % 16] = p;
+    queue_number[queue_tail % 16] = number;
+    queue_pass[queue_tail % 16] = pass;
     queue_release[queue_tail % 16] = cycle + longint'(delay);
     queue_tail++;
   endtask
 
+  task automatic decoder_take();
+    if (res_first) begin
+      if (dec_count != 0) begin
+        dec_discards++;
+        note($sformatf("decoder: res_first after %0d residuals of %0d/%0d, which are discarded",
+                       dec_count, dec_number, dec_pass));
+      end
+      dec_count = 0;
+      dec_number = int'(res_frame);
+      dec_pass = int'(res_pass);
+    end
+    dec_count++;
+    if (res_last) begin
+      if (decoder_wrong_pass && dec_pass > 1) begin
+        note($sformatf("decoder: sends transfer %0d/%0d again before %0d/%0d", dec_number, dec_pass - 1,
+                       dec_number, dec_pass));
+        queue_transfer(dec_number, dec_pass - 1);
+        decoder_wrong_pass = 1'b0;
+      end
+      queue_transfer(dec_number, dec_pass);
+      dec_count = 0;
+    end
+  endtask
+
+  function automatic int transfer_index(input int number, input int pass, input int beat);
+    int p;
+    p = pass >= 1 && pass <= 3 ? pass - 1 : 0;
+    return (number_case[number % NUMBERS] * 3 + p) * SYMBOLS + beat;
+  endfunction
+
   always @(posedge clk) begin
     bit taken;
+    bit keep;
     taken = ext_valid && ext_ready;
+    keep = taken && xport_state == PORT_LOOKING && ext_first && ext_frame == 4'(xport_number)
+           && ext_pass == 2'(xport_pass);
 
-    // count the cycles in which the open port waits for the first extrinsic of a transfer
-    if (ext_ready && !ext_valid && !(ext_active && ext_beat > 0)) wait_cycles[pass_frame]++;
+    // count the cycles in which the open port waits for the transfer that it keeps
+    if (ext_ready && xport_state == PORT_LOOKING && !keep) wait_cycles[xport_frame]++;
     if (taken) begin
-      ext_accepted++;
-      ext_beat++;
-      if (ext_beat == SYMBOLS) begin
-        last_ext_cycle[ext_frame][ext_pass - 1] = cycle;
-        ext_active = 1'b0;
-        ext_beat = 0;
-        note($sformatf("frame %0d: transfer %0d sent", ext_frame, ext_pass));
-      end
+      take_extrinsic(keep);
+      xfer_beat++;
+      if (xfer_beat == SYMBOLS) xfer_active = 1'b0;
     end
+
+    // start the next transfer once its decoding time has passed
     #(DRIVE_NS);
-    if (!ext_active && queue_head != queue_tail && cycle >= queue_release[queue_head % 16]) begin
-      ext_frame = queue_frame[queue_head % 16];
-      ext_pass = queue_pass[queue_head % 16];
-      ext_beat = 0;
-      ext_active = 1'b1;
+    if (!xfer_active && queue_head != queue_tail && cycle >= queue_release[queue_head % 16]) begin
+      xfer_number = queue_number[queue_head % 16];
+      xfer_pass = queue_pass[queue_head % 16];
+      xfer_beat = 0;
+      xfer_active = 1'b1;
       queue_head++;
     end
     if (ext_valid && !taken) begin
       // hold the beat
-    end else if (ext_active && !stall_now(2)) begin
+    end else if (xfer_active && !stall_now(2)) begin
       ext_valid = 1'b1;
-      {ext_first, ext_data} = ext_mem[(ext_frame * 3 + ext_pass - 1) * SYMBOLS + ext_beat];
+      {ext_first, ext_data} = ext_mem[transfer_index(xfer_number, xfer_pass, xfer_beat)];
+      ext_frame = ext_first ? 4'(xfer_number) : 4'(draw(2));
+      ext_pass = ext_first ? 2'(xfer_pass) : 2'(draw(2));
+      if (stray_first && xfer_beat == STRAY_EXTRINSIC && xport_state == PORT_FILLING
+          && xfer_number == xport_number && xfer_pass == xport_pass) begin
+        ext_first = 1'b1;
+        ext_frame = 4'(draw(2));
+        ext_pass = 2'(draw(2));
+      end
     end else begin
       ext_valid = 1'b0;
       {ext_first, ext_data} = {17'(draw(2)), draw(2)};
+      ext_frame = 4'(draw(2));
+      ext_pass = 2'(draw(2));
     end
   end
 
@@ -717,27 +1034,76 @@ module pcc_tb;
   int sink_pass;
   int sink_n;
   int mismatches;
+  int tag_errors;
   int residuals;
   bit first_valid_seen;
   int gap_max;
   bit hold_pending;
-  logic [24:0] hold_word;
+  logic [31:0] hold_word;
+
+  function automatic logic [31:0] residual_word();
+    return {res_first, res_last, res_frame, res_pass, res_data};
+  endfunction
+
+  task automatic check_residual();
+    int index;
+    if (sink_frame >= kept_frames) begin
+      fail($sformatf("residual %06h with no frame expected", res_data));
+      return;
+    end
+    index = (kept_case[sink_frame] * 3 + sink_pass - 1) * SAMPLES + sink_n;
+    residuals++;
+    if (res_data !== res_mem[index]) begin
+      mismatches++;
+      if (mismatches <= 12) begin
+        fail($sformatf("frame %0d pass %0d sample %0d: residual %06h, expected %06h",
+                       sink_frame, sink_pass, sink_n, res_data, res_mem[index]));
+      end
+    end
+    if (res_first !== (sink_n == 0) || res_last !== (sink_n == SAMPLES - 1)) begin
+      fail($sformatf("frame %0d pass %0d sample %0d: res_first %b res_last %b",
+                     sink_frame, sink_pass, sink_n, res_first, res_last));
+    end
+    if (res_frame !== 4'(kept_number[sink_frame]) || res_pass !== 2'(sink_pass)) begin
+      tag_errors++;
+      if (tag_errors <= 12) begin
+        fail($sformatf("frame %0d pass %0d sample %0d: res_frame %0d res_pass %0d, expected %0d and %0d",
+                       sink_frame, sink_pass, sink_n, res_frame, res_pass, kept_number[sink_frame], sink_pass));
+      end
+    end
+    sink_n++;
+
+    // a complete pass opens the extrinsic port for its transfer
+    if (sink_n == SAMPLES) begin
+      note($sformatf("frame %0d: pass %0d received", sink_frame, sink_pass));
+      xport_state = PORT_LOOKING;
+      xport_frame = sink_frame;
+      xport_number = kept_number[sink_frame];
+      xport_pass = sink_pass;
+      sink_n = 0;
+      first_valid_seen = 1'b0;
+      sink_pass++;
+      if (sink_pass > 3) begin
+        sink_pass = 1;
+        sink_frame++;
+      end
+    end
+  endtask
 
   always @(posedge clk) begin
     bit taken;
-    int index;
     int gap;
     taken = res_valid && res_ready;
 
     // check that a stalled residual is held
-    if (hold_pending && rst_n && !(res_valid && {res_last, res_data} == hold_word)) begin
+    if (hold_pending && rst_n && !(res_valid && residual_word() == hold_word)) begin
       fail("res_valid dropped or residual changed while res_ready was low");
     end
     hold_pending = res_valid && !res_ready && rst_n;
-    hold_word = {res_last, res_data};
+    hold_word = residual_word();
 
     // measure the gap before the first residual of passes 2 and 3
-    if (res_valid && !first_valid_seen && sink_frame < plan_count && sink_n == 0) begin
+    if (res_valid && !first_valid_seen && sink_frame < kept_frames && sink_n == 0) begin
       first_valid_seen = 1'b1;
       if (sink_pass > 1 && last_ext_cycle[sink_frame][sink_pass - 2] != 0) begin
         gap = int'(cycle - last_ext_cycle[sink_frame][sink_pass - 2]);
@@ -749,39 +1115,45 @@ module pcc_tb;
     end
 
     if (taken) begin
-      if (sink_frame >= plan_count) begin
-        fail($sformatf("residual %06h with no frame expected", res_data));
-      end else begin
-        index = (sink_frame * 3 + sink_pass - 1) * SAMPLES + sink_n;
-        pass_frame = sink_frame;
-        residuals++;
-        if (res_data !== res_mem[index]) begin
-          mismatches++;
-          if (mismatches <= 12) begin
-            fail($sformatf("frame %0d pass %0d sample %0d: residual %06h, expected %06h",
-                           sink_frame, sink_pass, sink_n, res_data, res_mem[index]));
-          end
-        end
-        if (res_last !== (sink_n == SAMPLES - 1)) begin
-          fail($sformatf("frame %0d pass %0d sample %0d: res_last %b", sink_frame, sink_pass, sink_n, res_last));
-        end
-        sink_n++;
-        if (sink_n == SAMPLES) begin
-          note($sformatf("frame %0d: pass %0d received", sink_frame, sink_pass));
-          queue_transfer(sink_frame, sink_pass);
-          sink_n = 0;
-          first_valid_seen = 1'b0;
-          sink_pass++;
-          if (sink_pass > 3) begin
-            sink_pass = 1;
-            sink_frame++;
-          end
-        end
-      end
+      decoder_take();
+      check_residual();
     end
     #(DRIVE_NS);
     res_ready = !stall_now(4);
   end
+
+  // ------------------------------------------------------------------
+  // core reset bookkeeping
+
+  // A core reset returns the STREAM counts to 0 and aborts the frame in progress. The sources and the
+  // decoder are not reset and carry on where they were.
+  always @(negedge rst_n) begin
+    expect_smp_drops = 0;
+    expect_sym_drops = 0;
+    expect_ext_drops = 0;
+    expect_number = 0;
+  end
+
+  always @(posedge rst_n) begin
+    loading = 1'b0;
+    drops_planned = 0;
+    drops_seen = 0;
+    expect_smp_drops = 0;
+    expect_sym_drops = 0;
+    expect_ext_drops = 0;
+    expect_number = 0;
+    xport_state = PORT_CLOSED;
+    if (sink_frame < kept_frames) begin
+      note($sformatf("frame %0d: aborted by the core reset", sink_frame));
+      sink_frame = kept_frames;
+      sink_pass = 1;
+      sink_n = 0;
+      first_valid_seen = 1'b0;
+    end
+  end
+
+  // IRQ_STATUS returns to 0 with presetn.
+  always @(negedge presetn) expect_drop_irq = 1'b0;
 
   // ------------------------------------------------------------------
   // frame-done observation
@@ -806,6 +1178,9 @@ module pcc_tb;
   task automatic frame_done(input int f);
     logic [31:0] data;
     logic [31:0] expected;
+    logic [31:0] bits;
+    int c;
+    c = kept_case[f];
     while (irq !== 1'b1) @(posedge clk);
     @(posedge clk);
     done_cycle[f] = irq_rise_cycle;
@@ -813,23 +1188,26 @@ module pcc_tb;
     note($sformatf("frame %0d: FRAME_DONE", f));
     if (sink_frame <= f) fail($sformatf("frame %0d: FRAME_DONE before its residuals were all out", f));
 
-    // clear the interrupt
-    apb_expect(A_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.FRAME_DONE");
-    apb_write(A_IRQ_STATUS, 32'h1, 1'b0);
-    apb_expect(A_IRQ_STATUS, 32'h1, 32'h0, "IRQ_STATUS after clear");
+    // clear the interrupt, with DROP unless a load that can drop frames has started since
+    bits = loading ? IRQ_FRAME_DONE : IRQ_FRAME_DONE | IRQ_DROP;
+    apb_expect(A_IRQ_STATUS, bits, IRQ_FRAME_DONE | (expect_drop_irq ? IRQ_DROP : 32'h0), "IRQ_STATUS at FRAME_DONE");
+    apb_write(A_IRQ_STATUS, bits, 1'b0);
+    if (!loading) expect_drop_irq = 1'b0;
+    apb_expect(A_IRQ_STATUS, bits, 32'h0, "IRQ_STATUS after clear");
     repeat (2) @(posedge pclk);
     if (irq !== 1'b0) fail("irq still high after FRAME_DONE was cleared");
 
-    // check status and clamp flags
+    // check status, clamp flags and the streams
     read_status(data);
     if (int'(data[7:0]) != frames_done % 256) fail($sformatf("STATUS.FRAMES_DONE %0d, expected %0d", data[7:0], frames_done));
     if (data[17]) fail("STATUS.NEED_COMMIT set after a clean frame");
-    if (data[18] !== (clamp_mem[f] != 0)) fail($sformatf("STATUS.CLAMPED %b, expected clamp flags %04h", data[18], clamp_mem[f]));
-    apb_expect(A_CLAMP, 32'hFFFF, {16'h0, clamp_mem[f]}, "CLAMP");
+    if (data[18] !== (clamp_mem[c] != 0)) fail($sformatf("STATUS.CLAMPED %b, expected clamp flags %04h", data[18], clamp_mem[c]));
+    apb_expect(A_CLAMP, 32'hFFFF, {16'h0, clamp_mem[c]}, "CLAMP");
+    if (!loading) check_stream($sformatf("frame %0d: STREAM at FRAME_DONE", f));
 
     // check the core-side results
     for (int i = 0; i < RESULT_WORDS; i++) begin
-      expected = result_mem[f * RESULT_WORDS + i];
+      expected = result_mem[c * RESULT_WORDS + i];
       if (i < 2 * TAPS) begin
         apb_read(A_TAP + 12'(4 * i), data, 1'b0);
       end else begin
@@ -842,17 +1220,24 @@ module pcc_tb;
     note($sformatf("frame %0d: status and results checked", f));
   endtask
 
-  // Check SEQ_USED while frame f runs.
+  // Check SEQ_USED and STREAM while frame f runs.
   task automatic check_seq_used(input int f);
     logic [31:0] data;
     read_status(data);
     if (int'(data[15:8]) != frame_seq[f]) fail($sformatf("frame %0d: SEQ_USED %0d, expected %0d", f, data[15:8], frame_seq[f]));
     if (!data[16]) fail($sformatf("frame %0d: STATUS.BUSY low in mid-frame", f));
+    check_stream($sformatf("frame %0d: STREAM in mid-frame", f));
   endtask
 
   // Wait until frame f has reached a point in its schedule.
   task automatic wait_samples(input int f, input int count);
-    while (smp_frame < f || (smp_frame == f && smp_beat < count)) @(posedge clk);
+    while (!(f < kept_frames && (smp_index > kept_smp[f] || (smp_index == kept_smp[f] && smp_beat >= count)))) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_symbols(input int f);
+    while (!(f < kept_frames && sym_index > kept_sym[f])) @(posedge clk);
   endtask
 
   task automatic wait_residuals(input int f, input int p, input int count);
@@ -860,7 +1245,7 @@ module pcc_tb;
   endtask
 
   task automatic wait_extrinsics(input int f, input int p, input int count);
-    while (!(ext_active && ext_frame == f && ext_pass == p && ext_beat >= count)) @(posedge clk);
+    while (!(xport_state == PORT_FILLING && xport_frame == f && xport_pass == p && xport_beats >= count)) @(posedge clk);
   endtask
 
   // ------------------------------------------------------------------
@@ -921,18 +1306,33 @@ module pcc_tb;
     reset_watch = 1'b1;
 
     // rst_n outlasts presetn by more than a pclk cycle, so the core reset is reported
-    apb_expect(A_IRQ_STATUS, 32'h3, 32'h2, "IRQ_STATUS after power-on");
+    apb_expect(A_IRQ_STATUS, 32'h7, IRQ_CORE_RESET, "IRQ_STATUS after power-on");
     apb_expect(A_STATUS, 32'hFFFF_FFFF, 32'h0002_0000, "STATUS after power-on");
+    check_stream("STREAM after power-on");
     apb_write(A_IRQ_STATUS, 32'h3, 1'b0);
-    apb_write(A_IRQ_ENABLE, 32'h1, 1'b0);
+    apb_write(A_IRQ_ENABLE, IRQ_FRAME_DONE, 1'b0);
     note("out of reset");
   endtask
 
-  task automatic start_frame(input int f);
-    configure(f);
+  // The load can start before the commit's read-back ends, so the case is noted first.
+  task automatic start_frame(input int f, input int c);
+    set_case[f] = c;
+    configure(c);
     commit(1'b0);
     frame_seq[f] = commit_seq;
-    note($sformatf("frame %0d: set %0d committed", f, commit_seq));
+    note($sformatf("frame %0d: set %0d committed (%s)", f, commit_seq, case_name[c]));
+  endtask
+
+  // Commit the set of the frame that the next load will keep. Call it only while no load runs.
+  task automatic start_next_frame();
+    int smp_at;
+    int sym_at;
+    if (loading) fail("bench: the next frame is chosen while a load runs");
+    if (!pair_streams(1'b0, smp_at, sym_at)) begin
+      fail("bench: no pair of frames left for the next load");
+      finish_run();
+    end
+    start_frame(kept_frames, number_case[smp_numbers[smp_at]]);
   endtask
 
   // ------------------------------------------------------------------
@@ -942,11 +1342,11 @@ module pcc_tb;
   task automatic run_workload();
     logic [31:0] data;
     decoder_wait = 0;
-    start_frame(0);
+    start_frame(0, 0);
     wait_commit_taken();
-    for (int f = 0; f < plan_count; f++) begin
-      if (f + 1 < plan_count) begin
-        start_frame(f + 1);
+    for (int f = 0; f < smp_frames; f++) begin
+      if (f + 1 < smp_frames) begin
+        start_frame(f + 1, f + 1);
       end else begin
         apb_write(A_CTRL, 32'h0, 1'b0);
         commit(1'b0);
@@ -954,9 +1354,9 @@ module pcc_tb;
       wait_residuals(f, 1, 100);
       check_seq_used(f);
       frame_done(f);
-      if (f + 1 < plan_count) wait_commit_taken();
+      if (f + 1 < smp_frames) wait_commit_taken();
     end
-    frame_figures(0, plan_count - 1);
+    frame_figures(0, smp_frames - 1);
     gap_figure();
 
     // idle stretch for power
@@ -974,19 +1374,12 @@ module pcc_tb;
     stall_pct = 30;
     decoder_wait = 400;
     decoder_random_wait = 1'b1;
-    start_frame(0);
-    wait_commit_taken();
-    apb_write(A_CTRL, 32'h0, 1'b0);
-    commit(1'b0);
-    wait_residuals(0, 1, 10);
-    check_seq_used(0);
-    frame_done(0);
-    gap_figure();
+    run_single();
   endtask
 
   // One clean frame.
   task automatic run_single();
-    start_frame(0);
+    start_next_frame();
     wait_commit_taken();
     apb_write(A_CTRL, 32'h0, 1'b0);
     commit(1'b0);
@@ -1006,7 +1399,7 @@ module pcc_tb;
     if (data !== 32'h0) fail($sformatf("unmapped 018 reads %08h", data));
     apb_read(12'hFFC, data, 1'b1);
     if (data !== 32'h0) fail($sformatf("unmapped FFC reads %08h", data));
-    apb_read(12'h114, data, 1'b1);
+    apb_read(12'h118, data, 1'b1);
     apb_read(12'h290, data, 1'b1);
     apb_write(12'h018, 32'hFFFF_FFFF, 1'b1);
     apb_write(12'h3F0, 32'hFFFF_FFFF, 1'b1);
@@ -1019,10 +1412,22 @@ module pcc_tb;
     note("read-only registers");
     apb_write(A_STATUS, 32'hFFFF_FFFF, 1'b0);
     apb_write(A_CLAMP, 32'hFFFF_FFFF, 1'b0);
+    apb_write(A_STREAM, 32'hFFFF_FFFF, 1'b0);
     apb_expect(A_STATUS, 32'hFFFF_FFFF, 32'h0002_0000, "STATUS after a write");
     apb_expect(A_CLAMP, 32'hFFFF_FFFF, 32'h0, "CLAMP after a write");
+    apb_expect(A_STREAM, 32'hFFFF_FFFF, 32'h0, "STREAM after a write");
     apb_write(A_COMMIT, 32'h0, 1'b0);
     apb_expect(A_COMMIT, 32'h1FF, 32'h0, "COMMIT after writing 0");
+
+    // three interrupt enables, and DROP clears only when set
+    note("interrupt bits");
+    apb_write(A_IRQ_ENABLE, 32'hFFFF_FFFF, 1'b0);
+    apb_expect(A_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h7, "IRQ_ENABLE read-back");
+    apb_write(A_IRQ_STATUS, IRQ_DROP, 1'b0);
+    apb_expect(A_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after clearing DROP");
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq high with every cause enabled and none set");
+    apb_write(A_IRQ_ENABLE, IRQ_FRAME_DONE, 1'b0);
 
     // configuration read-back
     note("configuration read-back");
@@ -1033,8 +1438,9 @@ module pcc_tb;
     apb_read(A_PHASE, data, 1'b0);
 
     // first frame, with the second set written while the core takes the first
-    start_frame(0);
+    start_frame(0, 0);
     configure(1);
+    set_case[1] = 1;
     wait_commit_taken();
     commit(1'b0);
     frame_seq[1] = commit_seq;
@@ -1054,7 +1460,7 @@ module pcc_tb;
     // pending writes across the frame boundary must not reach frame 1
     note("pending writes across the frame boundary");
     wait_extrinsics(0, 3, 2000);
-    while (smp_frame < 2 && !(smp_frame == 1 && smp_beat > 200)) begin
+    while (smp_index < 2 && !(smp_index == 1 && smp_beat > 200)) begin
       apb_write(A_FREQ, draw(5), 1'b0);
       apb_write(A_MU, draw(5), 1'b0);
       apb_write(A_PHASE0, draw(5), 1'b0);
@@ -1070,29 +1476,26 @@ module pcc_tb;
     gap_figure();
   endtask
 
-  // Core reset alone in mid-load, mid-pass and mid-transfer, each followed by a new frame.
-  task automatic core_reset_at(input int f, input string where);
+  // Core reset alone at a point of frame f, then the set of the next frame that the load will keep.
+  // With probe set, the reset is held while STREAM is read.
+  task automatic core_reset_at(input int f, input string where, input bit probe);
     logic [31:0] data;
     bit error;
     int waits;
-    note($sformatf("frame %0d: core reset in %s", f, where));
+    note($sformatf("frame %0d: core reset %s", f, where));
     random_phase();
-    pulse_core_reset(RESET_MIN_NS);
+    if (probe) begin
+      rst_n = 1'b0;
+      repeat (4) @(posedge pclk);
+      apb_expect(A_STREAM, 32'hFFFF_FFFF, 32'h0, "STREAM during a core reset");
+      rst_n = 1'b1;
+    end else begin
+      pulse_core_reset(RESET_MIN_NS);
+    end
 
     // access the APB in the first pclk cycle after the reset ends
     apb_access(1'b0, A_PHASE, 32'h0, 1'b1, data, error, waits);
     if (apb_aborted) fail("core-side read cut after the core reset");
-
-    // the sink and the decoder give up the aborted frame
-    @(posedge clk);
-    #(DRIVE_NS / 2.0);
-    if (sink_frame == f) begin
-      sink_frame = f + 1;
-      sink_pass = 1;
-      sink_n = 0;
-      first_valid_seen = 1'b0;
-    end
-    while (queue_head != queue_tail) queue_head++;
 
     // the core asks for a new commit
     repeat (8) @(posedge pclk);
@@ -1100,29 +1503,138 @@ module pcc_tb;
     if (!data[17]) fail("STATUS.NEED_COMMIT clear after a core reset");
     if (data[16]) fail("STATUS.BUSY set after a core reset");
     apb_expect(A_COMMIT, 32'h1FF, 32'(commit_seq), "COMMIT after a core reset");
-    apb_expect(A_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.CORE_RESET");
-    apb_write(A_IRQ_STATUS, 32'h2, 1'b0);
-    commit(1'b0);
-    frame_seq[f + 1] = commit_seq;
+    apb_expect(A_IRQ_STATUS, IRQ_CORE_RESET, IRQ_CORE_RESET, "IRQ_STATUS.CORE_RESET");
+    check_stream("STREAM after a core reset");
+    apb_write(A_IRQ_STATUS, IRQ_CORE_RESET, 1'b0);
+    start_next_frame();
     read_status(data);
     if (data[17]) fail("STATUS.NEED_COMMIT still set after the commit");
   endtask
 
+  // Core resets in mid-load, mid-pass and mid-transfer, and the three cases that the frame numbers
+  // answer: a late transfer of an aborted frame, a pass cut short, and own symbols taken alone.
   task automatic run_core_reset();
+    int discards;
     decoder_wait = 30;
-    start_frame(0);
+    start_next_frame();
+
+    // reset in mid-load, mid-pass 1 and mid-transfer 1
     wait_samples(0, 1500 + draw(5) % 5000);
-    core_reset_at(0, "load");
+    core_reset_at(0, "in mid-load", 1'b0);
     wait_residuals(1, 1, 200 + draw(5) % 4000);
-    core_reset_at(1, "pass 1");
+    core_reset_at(1, "in pass 1", 1'b0);
     wait_extrinsics(2, 1, 500 + draw(5) % 3000);
-    core_reset_at(2, "transfer 1");
+    core_reset_at(2, "in transfer 1", 1'b0);
+
+    // S2: reset while the decoder works on pass 2, so its transfer comes after the reset
+    wait_residuals(3, 2, 0);
+    decoder_wait = 3000;
+    wait_residuals(3, 3, 0);
+    repeat (500 + draw(5) % 2000) @(posedge clk);
+    core_reset_at(3, "while the decoder works on pass 2", 1'b1);
+    decoder_wait = 30;
+
+    // hold back the sample frame after the next one, for S1
+    wait_samples(4, 100);
+    smp_hold = 1'b1;
+
+    // S2: the next frame drops that transfer by its tag and runs on its own extrinsics
+    wait_residuals(4, 2, 100);
+    apb_expect(A_STREAM, 32'h00FF_0000, 32'h0001_0000, "S2: EXT_DROPS after the late transfer");
+    check_stream("S2: STREAM in pass 2");
+
+    // S3: reset after 5,000 residuals of pass 2
+    wait_residuals(4, 2, 5000);
+    discards = dec_discards;
+    core_reset_at(4, "after 5,000 residuals of pass 2", 1'b0);
+
+    // S1: reset once the own-symbol port has taken a whole frame and the sample port nothing
+    wait_symbols(5);
+    repeat (20) @(posedge clk);
+    if (smp_index != kept_smp[5] || smp_beat != 0) fail("bench: S1 started with samples already taken");
+    core_reset_at(5, "after the own symbols of a frame and before its samples", 1'b0);
+    smp_hold = 1'b0;
+
+    // the next frame keeps both streams paired and is checked in full
     wait_commit_taken();
-    wait_residuals(3, 1, 10);
-    check_seq_used(3);
+    wait_residuals(6, 1, 10);
+    if (dec_discards != discards + 1) fail("S3: the first residual after the reset did not end the decoder's partial pass");
+    check_seq_used(6);
+    apb_expect(A_STREAM, 32'hFF, 32'h1, "S1: SMP_DROPS");
     apb_write(A_CTRL, 32'h0, 1'b0);
     commit(1'b0);
-    frame_done(3);
+    frame_done(6);
+    gap_figure();
+  endtask
+
+  // Sources that start apart or skip frames, a transfer of the wrong pass and stray first bits.
+  task automatic run_frame_numbers();
+    int edges;
+    decoder_wait = 30;
+    stray_first = 1'b1;
+    decoder_wrong_pass = 1'b1;
+
+    // samples seven frames older than the own symbols, across the wrap from 15 to 0
+    apb_write(A_IRQ_ENABLE, IRQ_FRAME_DONE | IRQ_DROP, 1'b0);
+    start_next_frame();
+    while (expect_smp_drops == 0) @(posedge clk);
+    note("first drop, waiting for irq");
+    edges = 0;
+    while (irq !== 1'b1 && edges < 100) begin
+      @(posedge pclk);
+      edges++;
+    end
+    if (irq !== 1'b1) fail("irq not raised by DROP");
+    apb_expect(A_IRQ_STATUS, 32'h7, IRQ_DROP, "IRQ_STATUS after the first drop");
+    apb_write(A_IRQ_STATUS, IRQ_DROP, 1'b0);
+    expect_drop_irq = 1'b0;
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq still high after DROP was cleared");
+    apb_write(A_IRQ_ENABLE, IRQ_FRAME_DONE, 1'b0);
+    wait_commit_taken();
+    wait_residuals(0, 1, 10);
+    check_seq_used(0);
+    apb_expect(A_STREAM, 32'h0F00_00FF, 32'h0300_0007, "STREAM after seven sample frames dropped");
+
+    // own symbols seven frames older, since the sample source skips seven frames
+    start_next_frame();
+    wait_residuals(0, 2, 10);
+    smp_hold = 1'b1;
+    frame_done(0);
+    wait_residuals(1, 1, 10);
+    check_seq_used(1);
+    apb_expect(A_STREAM, 32'h0FFF_FFFF, 32'h0B01_0707, "STREAM after seven own-symbol frames dropped");
+
+    // the sample source skips one frame and starts the next only after the own-symbol port has closed
+    frame_done(1);
+    start_next_frame();
+    wait_commit_taken();
+    while (!(kept_frames > 2 && sym_index >= kept_sym[2])) @(posedge clk);
+    repeat (20) @(posedge clk);
+    #(DRIVE_NS / 2.0);
+    if (sym_ready !== 1'b0) fail("own-symbol port open after the 1,030 beats of its frame");
+    if (smp_accepted % SAMPLES != 0) fail("bench: a sample frame is partly taken before the skip");
+    smp_hold = 1'b0;
+    do begin
+      @(posedge clk);
+      #(DRIVE_NS / 2.0);
+    end while (!smp_started(kept_smp[2]));
+    edges = 0;
+    while (sym_ready !== 1'b1 && edges < REOPEN_EDGES) begin
+      @(posedge clk);
+      #(DRIVE_NS / 2.0);
+      edges++;
+    end
+    if (sym_ready !== 1'b1) begin
+      fail($sformatf("own-symbol port still closed %0d edges after the newer sample frame's first beat", edges));
+    end else begin
+      note($sformatf("own-symbol port open again %0d edges after the sample frame's first beat", edges));
+    end
+    wait_residuals(2, 1, 10);
+    check_seq_used(2);
+    apb_write(A_CTRL, 32'h0, 1'b0);
+    commit(1'b0);
+    frame_done(2);
     gap_figure();
   endtask
 
@@ -1133,7 +1645,7 @@ module pcc_tb;
     int waits;
     int done_before;
     decoder_wait = 30;
-    start_frame(0);
+    start_next_frame();
     wait_commit_taken();
     wait_residuals(0, 2, 1000 + draw(5) % 10000);
     note("APB reset in pass 2");
@@ -1144,14 +1656,14 @@ module pcc_tb;
     // write in the first pclk cycle after the reset, then read it back
     apb_access(1'b1, A_IRQ_ENABLE, 32'h1, 1'b1, data, error, waits);
     if (apb_aborted || error) fail("APB write in the first cycle after presetn failed");
-    apb_expect(A_IRQ_ENABLE, 32'h3, 32'h1, "IRQ_ENABLE written in the first cycle after presetn");
+    apb_expect(A_IRQ_ENABLE, 32'h7, 32'h1, "IRQ_ENABLE written in the first cycle after presetn");
     apb_expect(A_COMMIT, 32'h1FF, 32'h0, "COMMIT after presetn");
     apb_expect(A_FREQ, 32'hFF_FFFF, 32'h0, "FREQ after presetn");
     read_status(data);
     done_before = int'(data[7:0]);
     frames_done = done_before;
 
-    // the frame still completes and matches the model
+    // the frame still completes and matches the model, and STREAM is brought up to date
     frame_done(0);
     gap_figure();
   endtask
@@ -1162,7 +1674,7 @@ module pcc_tb;
     bit error;
     int waits;
     decoder_wait = 30;
-    start_frame(0);
+    start_next_frame();
     wait_commit_taken();
     wait_extrinsics(0, 1, 100 + draw(5) % 3000);
     note("both resets in transfer 1, rst_n released 2 pclk cycles after presetn");
@@ -1177,23 +1689,17 @@ module pcc_tb;
     if (apb_aborted || error) fail("APB write in the first cycle after presetn failed");
     #(2.0 * PCLK_NS);
     rst_n = 1'b1;
-    @(posedge clk);
-    #(DRIVE_NS / 2.0);
-    sink_frame = 1;
-    sink_pass = 1;
-    sink_n = 0;
-    first_valid_seen = 1'b0;
-    while (queue_head != queue_tail) queue_head++;
 
     // a fresh set and a clean frame
     repeat (8) @(posedge pclk);
-    apb_expect(A_IRQ_ENABLE, 32'h3, 32'h3, "IRQ_ENABLE after both resets");
+    apb_expect(A_IRQ_ENABLE, 32'h7, 32'h3, "IRQ_ENABLE after both resets");
     read_status(data);
     if (!data[17]) fail("STATUS.NEED_COMMIT clear after rst_n outlasted presetn");
     apb_expect(A_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.CORE_RESET after rst_n outlasted presetn");
+    check_stream("STREAM after both resets");
     apb_write(A_IRQ_STATUS, 32'h2, 1'b0);
     apb_write(A_IRQ_ENABLE, 32'h1, 1'b0);
-    start_frame(1);
+    start_next_frame();
     wait_commit_taken();
     apb_write(A_CTRL, 32'h0, 1'b0);
     commit(1'b0);
@@ -1270,7 +1776,7 @@ module pcc_tb;
     bit error;
     int span;
     decoder_wait = 200000000;
-    start_frame(0);
+    start_next_frame();
     wait_commit_taken();
     wait_residuals(0, 1, 8);
 
@@ -1301,7 +1807,6 @@ module pcc_tb;
     configure(0);
     for (int i = 0; i < 4; i++) prior[i] = probe_value[i];
     read_under_reset(0, 12, 1'b1, data, error);
-    sink_frame = plan_count;
     restart_load();
     probe_addr[1] = A_PHASE;
     probe_addr[3] = A_PHASE;
@@ -1331,7 +1836,8 @@ module pcc_tb;
     repeat (4) @(posedge pclk);
     read_status(data);
     if (data[17]) fail("STATUS.NEED_COMMIT set after both resets released together");
-    apb_expect(A_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after both resets released together");
+    apb_expect(A_IRQ_STATUS, 32'h7, 32'h0, "IRQ_STATUS after both resets released together");
+    check_stream("STREAM after both resets released together");
     commit_seq = 0;
     configure(0);
     commit(1'b0);
@@ -1347,7 +1853,7 @@ module pcc_tb;
     int waits;
     decoder_wait = 30;
     apb_write(A_IRQ_ENABLE, 32'h3, 1'b0);
-    start_frame(0);
+    start_next_frame();
     wait_commit_taken();
     wait_samples(0, 1000 + draw(5) % 4000);
 
@@ -1386,24 +1892,14 @@ module pcc_tb;
       end
     join
 
-    // the sink gives up the aborted frame
-    @(posedge clk);
-    #(DRIVE_NS / 2.0);
-    if (sink_frame == 0) begin
-      sink_frame = 1;
-      sink_pass = 1;
-      sink_n = 0;
-      first_valid_seen = 1'b0;
-    end
-    while (queue_head != queue_tail) queue_head++;
-
     // the core reset is reported as in functional mode
     repeat (8) @(posedge pclk);
     read_status(data);
     if (!data[17]) fail("STATUS.NEED_COMMIT clear after rst_n in test mode");
     if (data[16]) fail("STATUS.BUSY set after rst_n in test mode");
     apb_expect(A_COMMIT, 32'h1FF, 32'(commit_seq), "COMMIT after rst_n in test mode");
-    apb_expect(A_IRQ_STATUS, 32'h3, 32'h2, "IRQ_STATUS after rst_n in test mode");
+    apb_expect(A_IRQ_STATUS, 32'h7, 32'h2, "IRQ_STATUS after rst_n in test mode");
+    check_stream("STREAM after rst_n in test mode");
     if (irq !== 1'b1) fail("irq low while CORE_RESET and its enable are set");
 
     // presetn alone clears the interrupt within 2 pclk edges
@@ -1427,8 +1923,8 @@ module pcc_tb;
     // write in the first pclk cycle after the release, then check the defaults
     apb_access(1'b1, A_IRQ_ENABLE, 32'h1, 1'b1, data, error, waits);
     if (apb_aborted || error) fail("APB write in the first cycle after presetn in test mode failed");
-    apb_expect(A_IRQ_ENABLE, 32'h3, 32'h1, "IRQ_ENABLE written in the first cycle after presetn");
-    apb_expect(A_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after presetn in test mode");
+    apb_expect(A_IRQ_ENABLE, 32'h7, 32'h1, "IRQ_ENABLE written in the first cycle after presetn");
+    apb_expect(A_IRQ_STATUS, 32'h7, 32'h0, "IRQ_STATUS after presetn in test mode");
     apb_expect(A_COMMIT, 32'h1FF, 32'h0, "COMMIT after presetn in test mode");
     apb_expect(A_FREQ, 32'hFF_FFFF, 32'h0, "FREQ after presetn in test mode");
     repeat (8) @(posedge pclk);
@@ -1438,11 +1934,11 @@ module pcc_tb;
     test_mode = 1'b0;
     note("test mode off");
     repeat (8) @(posedge pclk);
-    apb_expect(A_IRQ_STATUS, 32'h3, 32'h0, "IRQ_STATUS after test_mode fell");
-    apb_expect(A_IRQ_ENABLE, 32'h3, 32'h1, "IRQ_ENABLE after test_mode fell");
+    apb_expect(A_IRQ_STATUS, 32'h7, 32'h0, "IRQ_STATUS after test_mode fell");
+    apb_expect(A_IRQ_ENABLE, 32'h7, 32'h1, "IRQ_ENABLE after test_mode fell");
 
     // a fresh set and a clean frame
-    start_frame(1);
+    start_next_frame();
     wait_commit_taken();
     apb_write(A_CTRL, 32'h0, 1'b0);
     commit(1'b0);
@@ -1454,7 +1950,7 @@ module pcc_tb;
 
   // Four-state start-up: outputs known after reset, and a short stretch of load.
   task automatic run_xprop();
-    start_frame(0);
+    start_next_frame();
     wait_samples(0, 2000);
     repeat (100) @(posedge clk);
   endtask
@@ -1465,14 +1961,15 @@ module pcc_tb;
   initial begin : watchdog
     wait (setup_done);
     #(watchdog_ns);
-    fail($sformatf("watchdog: test %s still running after %0.0f us (sample frame %0d beat %0d, sink frame %0d pass %0d sample %0d, decoder frame %0d pass %0d beat %0d)",
-                   test_name, watchdog_ns / 1000.0, smp_frame, smp_beat, sink_frame, sink_pass, sink_n,
-                   ext_frame, ext_pass, ext_beat));
+    fail($sformatf("watchdog: test %s still running after %0.0f us (sample stream frame %0d beat %0d, sink frame %0d pass %0d sample %0d, decoder %0d/%0d beat %0d)",
+                   test_name, watchdog_ns / 1000.0, smp_index, smp_beat, sink_frame, sink_pass, sink_n,
+                   xfer_number, xfer_pass, xfer_beat));
     finish_run();
   end
 
   initial begin : main
     int frames;
+    int first;
 
     // quiet inputs
     rst_n = 1'b0;
@@ -1480,12 +1977,16 @@ module pcc_tb;
     smp_valid = 1'b0;
     smp_first = 1'b0;
     smp_data = '0;
+    smp_frame = '0;
     sym_valid = 1'b0;
     sym_first = 1'b0;
     sym_data = '0;
+    sym_frame = '0;
     ext_valid = 1'b0;
     ext_first = 1'b0;
     ext_data = '0;
+    ext_frame = '0;
+    ext_pass = '0;
     res_ready = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -1509,25 +2010,54 @@ module pcc_tb;
     pclk_edges_in_reset = 0;
     pclk_edges_after_reset = 0;
     stall_pct = 0;
-    smp_frame = 0;
+    case_count = 0;
+    smp_frames = 0;
+    sym_frames = 0;
+    kept_frames = 0;
+    loading = 1'b0;
+    load_frame = -1;
+    drops_planned = 0;
+    drops_seen = 0;
+    unpaired_noted = 1'b0;
+    expect_smp_drops = 0;
+    expect_sym_drops = 0;
+    expect_ext_drops = 0;
+    expect_number = 0;
+    expect_drop_irq = 1'b0;
+    smp_index = 0;
     smp_beat = 0;
-    smp_accepted = 0;
-    sym_frame = 0;
+    sym_index = 0;
     sym_beat = 0;
+    smp_hold = 1'b0;
+    stray_first = 1'b0;
+    smp_accepted = 0;
+    sym_accepted = 0;
+    port_errors = 0;
+    xport_state = PORT_CLOSED;
+    xport_frame = 0;
+    xport_number = 0;
+    xport_pass = 1;
+    xport_beats = 0;
+    ext_accepted = 0;
+    ext_moved = 0;
     decoder_wait = 0;
     decoder_random_wait = 1'b0;
+    decoder_wrong_pass = 1'b0;
     queue_head = 0;
     queue_tail = 0;
-    ext_active = 1'b0;
-    ext_frame = 0;
-    ext_pass = 1;
-    ext_beat = 0;
-    ext_accepted = 0;
-    pass_frame = 0;
+    dec_count = 0;
+    dec_number = 0;
+    dec_pass = 0;
+    dec_discards = 0;
+    xfer_active = 1'b0;
+    xfer_number = 0;
+    xfer_pass = 1;
+    xfer_beat = 0;
     sink_frame = 0;
     sink_pass = 1;
     sink_n = 0;
     mismatches = 0;
+    tag_errors = 0;
     residuals = 0;
     first_valid_seen = 1'b0;
     gap_max = 0;
@@ -1536,11 +2066,13 @@ module pcc_tb;
     irq_rises = 0;
     irq_rise_cycle = 0;
     irq_last = 1'b0;
+    for (int n = 0; n < NUMBERS; n++) number_case[n] = 0;
     for (int f = 0; f < MAX_FRAMES; f++) begin
       first_sample_cycle[f] = 0;
       done_cycle[f] = 0;
       wait_cycles[f] = 0;
       frame_seq[f] = 0;
+      set_case[f] = 0;
       for (int p = 0; p < 3; p++) last_ext_cycle[f][p] = 0;
     end
     for (int i = 0; i < 8; i++) burst[i] = 0;
@@ -1557,47 +2089,81 @@ module pcc_tb;
     for (int i = 0; i < 8; i++) rng[i] = (seed + 1) * 32'h9E37_79B9 + (i + 1) * 32'h85EB_CA6B;
     note($sformatf("test %s, seed %0d, clk period %0.4f ns, %0d taps", test_name, seed, period_ns, TAPS));
 
-    // choose the frames of the run
+    // choose the cases, and the frame numbers that the sources send
+    frames = 1;
+    first = 0;
     if (test_name == "workload") begin
       load_case(0, "qpsk0");
       load_case(1, "psk8_0");
       load_case(2, "qpsk1");
-      plan_count = 3;
+      first = 14;
+      send_frames(1'b1, 1'b1, first, 3);
+      frames = 3;
     end else if (test_name == "stalls") begin
       load_case(0, seed % 2 == 1 ? "qpsk1" : "psk8_0");
-      plan_count = 1;
+      first = 7;
+      send_frames(1'b1, 1'b1, first, 1);
     end else if (test_name == "apb") begin
       load_case(0, "qpsk0");
       load_case(1, "psk8_0");
-      plan_count = 2;
+      first = 3;
+      send_frames(1'b1, 1'b1, first, 2);
+      frames = 2;
     end else if (test_name == "core_reset") begin
-      for (int f = 0; f < 4; f++) load_case(f, "qpsk0");
-      plan_count = 4;
+      // numbers 5 to 11, the last three frames with a sample frame held back and then dropped
+      load_case(0, "qpsk0");
+      load_case(1, "psk8_0");
+      load_case(2, "qpsk1");
+      first = 5;
+      send_frames(1'b1, 1'b1, first, 8);
+      frames = 4;
+    end else if (test_name == "frame_numbers") begin
+      // samples 12 to 3 against own symbols 3 to 11, then samples 11 and 13 against own symbols 12 and 13
+      load_case(0, "qpsk0");
+      load_case(1, "psk8_0");
+      load_case(2, "qpsk1");
+      send_frames(1'b1, 1'b0, 12, 8);
+      send_frames(1'b1, 1'b0, 11, 1);
+      send_frames(1'b1, 1'b0, 13, 1);
+      send_frames(1'b0, 1'b1, 3, 11);
+      number_cases(0, NUMBERS, 1);
+      number_case[3] = 1;
+      number_case[11] = 2;
+      number_case[12] = 1;
+      number_case[13] = 0;
+      frames = 4;
     end else if (test_name == "apb_reset") begin
       load_case(0, "psk8_0");
-      plan_count = 1;
+      first = 9;
+      send_frames(1'b1, 1'b1, first, 1);
     end else if (test_name == "both_resets") begin
       load_case(0, "qpsk1");
-      load_case(1, "qpsk1");
-      plan_count = 2;
+      load_case(1, "psk8_0");
+      first = 15;
+      send_frames(1'b1, 1'b1, first, 2);
+      frames = 2;
     end else if (test_name == "reset_min" || test_name == "xprop") begin
       load_case(0, "qpsk0");
-      plan_count = 1;
+      send_frames(1'b1, 1'b1, first, 1);
     end else if (test_name == "test_mode") begin
       load_case(0, "qpsk0");
-      load_case(1, "qpsk0");
-      plan_count = 2;
+      load_case(1, "psk8_0");
+      first = 10;
+      send_frames(1'b1, 1'b1, first, 2);
+      frames = 2;
     end else if (test_name == "edges") begin
       load_case(0, "edge0");
-      plan_count = 1;
+      first = 2;
+      send_frames(1'b1, 1'b1, first, 1);
     end else if (test_name == "zseg") begin
       load_case(0, "zseg0");
-      plan_count = 1;
+      first = 13;
+      send_frames(1'b1, 1'b1, first, 1);
     end else begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
-    frames = test_name == "core_reset" ? 3 : plan_count;
+    if (test_name != "frame_numbers") number_cases(first, smp_frames, case_count);
     watchdog_ns = (frames * 130000.0 + 60000.0) * period_ns;
     if (test_name == "stalls") watchdog_ns = watchdog_ns * 2.0;
     setup_done = 1'b1;
@@ -1608,6 +2174,7 @@ module pcc_tb;
     else if (test_name == "stalls") run_stalls();
     else if (test_name == "apb") run_apb();
     else if (test_name == "core_reset") run_core_reset();
+    else if (test_name == "frame_numbers") run_frame_numbers();
     else if (test_name == "apb_reset") run_apb_reset();
     else if (test_name == "both_resets") run_both_resets();
     else if (test_name == "reset_min") run_reset_min();
@@ -1616,8 +2183,8 @@ module pcc_tb;
     else run_single();
 
     // report
-    note($sformatf("%0d samples, %0d extrinsics accepted, %0d residuals checked, %0d mismatches",
-                   smp_accepted, ext_accepted, residuals, mismatches));
+    note($sformatf("%0d samples, %0d own-symbol beats, %0d of %0d extrinsics kept, %0d residuals checked, %0d mismatches",
+                   smp_accepted, sym_accepted, ext_accepted, ext_moved, residuals, mismatches));
     finish_run();
   end
 
