@@ -28,21 +28,33 @@ Three sources and one sink model the neighbours of the block:
    * - Model
      - Behaviour
    * - sample source
-     - sends each frame's 8,192 samples from ``smp.hex`` and moves straight on to the next frame's
+     - sends each frame's 8,192 samples from ``smp.hex`` and moves straight on to the next frame's; the
+       frame number goes on ``smp_frame`` with the first beat
    * - own-symbol source
-     - sends each frame's 1,030 beats from ``sym.hex`` in the same way
+     - sends each frame's 1,030 beats from ``sym.hex`` in the same way, numbered on ``sym_frame``
    * - decoder
-     - after the residual with ``res_last`` of pass p is accepted, waits a set number of cycles and sends
-       transfer p (``ext1.hex`` to ``ext3.hex``), with ``ext_first`` on beat 0
+     - answers every pass that ends with ``res_last``: it waits a set number of cycles and sends transfer p
+       (``ext1.hex`` to ``ext3.hex``), with ``ext_first`` on beat 0 and the pass's ``res_frame`` and
+       ``res_pass`` on ``ext_frame`` and ``ext_pass``; a ``res_first`` that arrives before ``res_last``
+       makes it discard the pass in progress, and it takes residuals whatever waits at its extrinsic port
    * - residual sink
      - takes residuals and compares each one with ``res1.hex`` to ``res3.hex``
 
+A run gives each source a list of frame numbers. Normally both lists count up by one from the same
+number, modulo 16, and frames with equal numbers come from the same case folder, so a frame paired with
+another frame's own symbols leaves residuals that cannot match. The frame_numbers run starts the lists
+apart and lets one skip frames. At every load the bench works out from the spec's rule which frames the
+load keeps and how many it drops: starting at the next first beat of each source, the frame with the older
+number is dropped until the numbers are equal. The kept frame's case then gives every expected word, and
+the drop counts give the expected STREAM register. The bench commits the kept frame's set before the load
+starts.
+
 Every model obeys valid/ready. Valid never depends on ready, and a beat is held unchanged until it moves.
-While valid is low the data and first bit carry random values, so that a port that samples them without
-valid is caught. In the stall runs each model drops valid or ready in 30% of cycles, with occasional
-stalls of up to 128 cycles, from a random stream seeded by ``+seed``. The sources are never reset. After
-a core reset they carry on where they were, so that the block must drop the rest of an aborted frame or
-transfer and find the next first bit.
+While valid is low the data, first bit and number carry random values, so that a port that samples them
+without valid is caught, and so do the frame and tag numbers of every beat but a first one. In the stall runs each model drops valid or ready in 30% of cycles, with occasional
+stalls of up to 128 cycles, from a random stream seeded by ``+seed``. The sources and the decoder are never
+reset. After a core reset they carry on where they were, so that the block must drop the rest of an aborted
+frame or transfer, find the next first bit and pair the streams again by their numbers.
 
 Checks
 ------
@@ -54,9 +66,18 @@ Checks
    * - Check
      - Rule
    * - residuals
-     - every accepted residual equals the model's word, and ``res_last`` is set on sample 8191 only
+     - every accepted residual equals the model's word, ``res_first`` is set on sample 0 only and
+       ``res_last`` on sample 8191 only, and ``res_frame`` and ``res_pass`` give the kept frame's number and
+       the pass on every beat
    * - residual hold
-     - a residual offered while ``res_ready`` is low stays valid and unchanged
+     - a residual offered while ``res_ready`` is low stays valid and unchanged, with its marks and tag
+   * - input ports
+     - a sample or own-symbol beat moves only during a load and never past the frame that the load keeps;
+       an extrinsic beat moves only from the end of a pass until the 4,096th beat of the transfer tagged
+       with that pass
+   * - stream counts
+     - in mid-frame, at FRAME_DONE and after each core reset, STREAM equals the drops that the bench
+       expects since the last core reset and the number of the frame that the last load kept
    * - results
      - after FRAME_DONE, TAP_I, TAP_Q, GAIN_I, GAIN_Q and FIT_ENERGY equal ``regs.hex``
    * - status
@@ -64,7 +85,8 @@ Checks
        set in mid-frame, NEED_COMMIT is clear, CLAMP equals the last line of ``regs.hex`` and CLAMPED is
        its OR
    * - interrupt
-     - FRAME_DONE raises ``irq``, and ``irq`` falls once the bit is cleared
+     - FRAME_DONE raises ``irq``, and ``irq`` falls once the bit is cleared; DROP is set at FRAME_DONE
+       exactly when a frame or transfer was dropped since it was last cleared
    * - ports in reset
      - from the 4th edge of a clock after its reset pin falls until the 4th edge after it rises, the ready
        outputs and ``res_valid`` (or ``apb_pready``) are low
@@ -83,7 +105,8 @@ A run prints its progress, at most 40 error lines and a count, and ends with ``B
 Runs
 ----
 
-Each run is chosen by ``+test``. The runs in ``design.json`` are the sign-off set.
+Each run is chosen by ``+test``. The runs in ``design.json`` are the sign-off set. The Frames column gives
+the case folders and the frame numbers that the sources send them as.
 
 .. list-table::
    :header-rows: 1
@@ -94,55 +117,70 @@ Each run is chosen by ``+test``. The runs in ``design.json`` are the sign-off se
      - What it does
      - Review finding
    * - ``+test=workload``
-     - qpsk0, psk8_0, qpsk1
+     - qpsk0, psk8_0, qpsk1 as 14, 15, 0
      - three frames back to back with no stalls and a decoder that answers at once; each set is committed
        while the frame before runs; prints the throughput and gap figures, then leaves the block idle for
        6,000 cycles
      - R2, R3, R5
    * - ``+test=stalls +seed=1``, ``+seed=2``
-     - qpsk1, psk8_0
+     - qpsk1 or psk8_0 as 7
      - random stalls on all four data ports and a random decoder delay of 0 to 400 cycles
      -
    * - ``+test=apb``
-     - qpsk0, psk8_0
-     - unmapped and out-of-range addresses, core-side and read-only writes, read-back of the pending set,
-       a commit of 0; the second set written while the core takes the first, a second commit refused
+     - qpsk0, psk8_0 as 3, 4
+     - unmapped and out-of-range addresses (0x118 among them), core-side and read-only writes (STREAM
+       too), read-back of the pending set and of the three IRQ_ENABLE bits, a commit of 0; the second set written while the core takes the first, a second commit refused
        while the first waits, then random pending writes from transfer 3 of frame 0 to sample 200 of
        frame 1, which must run on the committed set alone
      - R9
    * - ``+test=core_reset``
-     - qpsk0 four times
+     - qpsk0, psk8_0, qpsk1 in turn as 5 to 12
      - ``rst_n`` alone for 40 ns in mid-load, mid-pass 1 and mid-transfer 1; a core-side read in the first
-       ``pclk`` cycle after each; NEED_COMMIT and CORE_RESET checked; a new commit; the fourth frame is
-       checked in full
-     - R7, R10
+       ``pclk`` cycle after each; NEED_COMMIT, CORE_RESET and a cleared STREAM checked; a new commit. Then
+       ``rst_n`` while the decoder works on pass 2 (STREAM read during the reset), so that its transfer
+       arrives after the reset and must be dropped at the next frame's transfer 1 (EXT_DROPS 1, pass 2
+       residuals checked); ``rst_n`` after 5,000 residuals of that frame's pass 2; and ``rst_n`` once the
+       own-symbol port has taken all 1,030 beats of frame 10 with the sample source held back. The last
+       frame must start with ``res_first``, end the decoder's partial pass, read SMP_DROPS 1 and match the
+       model in full
+     - R7, R10, S1, S2, S3
+   * - ``+test=frame_numbers``
+     - samples 12 to 3, 11, 13; own symbols 3 to 13
+     - the sample frames start seven numbers older than the own symbols, so the first load drops seven
+       of them across the wrap from 15 to 0 and compares at every distance from 7 down to 1; DROP raises
+       ``irq`` and is cleared; the decoder sends transfer 1 again before transfer 2. The sample source then
+       skips seven frames, so the next load drops seven own-symbol frames. It then skips one more and
+       starts the next frame only after the own-symbol port has closed, whose ready must rise again within
+       3 ``clk`` edges of the newer sample frame's first beat. No core reset is used. Stray first bits with
+       random numbers sit inside every kept frame and transfer. All three frames are checked in full
+     - S1, S2
    * - ``+test=apb_reset``
-     - psk8_0
+     - psk8_0 as 9
      - ``presetn`` alone for 40 ns in pass 2; a write in the first ``pclk`` cycle after it, read back; the
        register defaults checked; the frame must finish and match the model
      - R7
    * - ``+test=both_resets``
-     - qpsk1 twice
+     - qpsk1, psk8_0 as 15, 0
      - both resets in transfer 1, ``rst_n`` held 20 ns past ``presetn``; a write in the first cycle after
        ``presetn``; NEED_COMMIT and CORE_RESET set; a full set and a clean frame
      - R7, R10
    * - ``+test=reset_min +seed=3``
-     - qpsk0
+     - qpsk0 as 0
      - in pass 1, ``presetn`` for 40 ns starting in each ``clk`` cycle of a core-side read (96 starts),
        then ``rst_n`` the same way; each read ends with pslverr or the register's own value, and the next
        four reads of alternating registers return their own values; finally both resets released
        together, after which nothing is reported and a commit is taken
      - R8
    * - ``+test=edges``
-     - edge0
+     - edge0 as 2
      - a strong own carrier at both ends of the frame, every residual checked
      - R1
    * - ``+test=zseg``
-     - zseg0
+     - zseg0 as 13
      - a segment of zero power, CLAMP and CLAMPED checked
      - R11
    * - ``+test=test_mode``
-     - qpsk0 twice
+     - qpsk0, psk8_0 as 10, 11
      - ``test_mode`` raised in mid-load, which must carry on; then ``rst_n`` and ``presetn`` pulsed in turn
        for 40 ns, with the ready outputs and ``res_valid`` low one ``clk`` edge after ``rst_n`` falls and
        ``irq`` following CORE_RESET within two ``pclk`` edges (the synchronizers are bypassed); leaving
@@ -207,8 +245,8 @@ the repository root, build with Verilator and pass the plusargs of one run:
      --Mdir build/tb/obj -o pcc_tb rtl/pcc_pkg.sv $(ls rtl/*.sv | grep -v pcc_pkg) tb/models/*.sv tb/pcc_tb.sv
    build/tb/obj/pcc_tb +test=workload +period_ns=1.0395
 
-The Verilator build of the whole block takes about ten minutes on two threads. The eleven runs then take
-about 8 s together.
+The Verilator build of the whole block takes about ten minutes on two threads. The twelve runs then take
+about 10 s together.
 
 For the four-state run, use ``make fourstate``.
 
