@@ -1606,9 +1606,8 @@ module pcc_tb;
     apb_expect(A_STREAM, 32'h0FFF_FFFF, 32'h0B01_0707, "STREAM after seven own-symbol frames dropped");
 
     // the sample source skips one frame and starts the next only after the own-symbol port has closed
-    frame_done(1);
     start_next_frame();
-    wait_commit_taken();
+    frame_done(1);
     while (!(kept_frames > 2 && sym_index >= kept_sym[2])) @(posedge clk);
     repeat (20) @(posedge clk);
     #(DRIVE_NS / 2.0);
