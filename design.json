@@ -37,6 +37,7 @@
     "rtl/pcc_softmap_tanh.sv",
     "rtl/pcc_solver.sv",
     "rtl/pcc_solver_mul.sv",
+    "rtl/pcc_stream_port.sv",
     "rtl/pcc_sync.sv"
   ],
   "inc": [],

@@ -9,21 +9,28 @@ module pcc
   output logic        smp_ready,
   input  logic        smp_first,
   input  logic [23:0] smp_data,
+  input  logic [3:0]  smp_frame,
 
   input  logic        sym_valid,
   output logic        sym_ready,
   input  logic        sym_first,
   input  logic [15:0] sym_data,
+  input  logic [3:0]  sym_frame,
 
   input  logic        ext_valid,
   output logic        ext_ready,
   input  logic        ext_first,
   input  logic [47:0] ext_data,
+  input  logic [3:0]  ext_frame,
+  input  logic [1:0]  ext_pass,
 
   output logic        res_valid,
   input  logic        res_ready,
+  output logic        res_first,
   output logic        res_last,
   output logic [23:0] res_data,
+  output logic [3:0]  res_frame,
+  output logic [1:0]  res_pass,
 
   input  logic        pclk,
   input  logic        presetn,
@@ -125,6 +132,8 @@ module pcc
   logic                    st_busy;
   logic [15:0]             st_clamp;
   logic                    st_frame_done;
+  logic [27:0]             st_stream;
+  logic                    st_drop;
   logic                    creg_req;
   logic [5:0]              creg_addr;
   logic [31:0]             creg_data;
@@ -166,6 +175,8 @@ module pcc
     .st_busy        (st_busy),
     .st_clamp       (st_clamp),
     .st_frame_done  (st_frame_done),
+    .st_stream      (st_stream),
+    .st_drop        (st_drop),
     .creg_req       (creg_req),
     .creg_addr      (creg_addr),
     .creg_data      (creg_data)
@@ -260,44 +271,60 @@ module pcc
   logic [7:0]         osym_waddr;
   logic [63:0]        osym_wdata;
   logic [95:0]        edge_sym;
+  logic [3:0]         frame_number;
+  logic [7:0]         smp_drops;
+  logic [7:0]         sym_drops;
+  logic [7:0]         ext_drops;
 
   pcc_ingress u_ingress (
-    .clk        (clk_aon),
-    .rst        (c_rst),
-    .rst_port   (c_rst_port),
-    .test_en    (scan_en),
-    .smp_valid  (smp_valid),
-    .smp_ready  (smp_ready),
-    .smp_first  (smp_first),
-    .smp_data   (smp_data),
-    .sym_valid  (sym_valid),
-    .sym_ready  (sym_ready),
-    .sym_first  (sym_first),
-    .sym_data   (sym_data),
-    .ext_valid  (ext_valid),
-    .ext_ready  (ext_ready),
-    .ext_first  (ext_first),
-    .ext_data   (ext_data),
-    .load_start (load_start),
-    .load_done  (load_done),
-    .xfer_start (xfer_start),
-    .xfer_done  (xfer_done),
-    .xin_valid  (xin_valid),
-    .xin_llr0   (xin_llr0),
-    .xin_llr1   (xin_llr1),
-    .xin_llr2   (xin_llr2),
-    .frd_valid  (frd_valid),
-    .frd_j      (frd_j),
-    .r_valid    (r_valid),
-    .r0_i       (r0_i),
-    .r0_q       (r0_q),
-    .r1_i       (r1_i),
-    .r1_q       (r1_q),
-    .osym_wreq  (osym_wreq),
-    .osym_waddr (osym_waddr),
-    .osym_wdata (osym_wdata),
-    .edge_sym   (edge_sym)
+    .clk          (clk_aon),
+    .rst          (c_rst),
+    .rst_port     (c_rst_port),
+    .test_en      (scan_en),
+    .smp_valid    (smp_valid),
+    .smp_ready    (smp_ready),
+    .smp_first    (smp_first),
+    .smp_data     (smp_data),
+    .smp_frame    (smp_frame),
+    .sym_valid    (sym_valid),
+    .sym_ready    (sym_ready),
+    .sym_first    (sym_first),
+    .sym_data     (sym_data),
+    .sym_frame    (sym_frame),
+    .ext_valid    (ext_valid),
+    .ext_ready    (ext_ready),
+    .ext_first    (ext_first),
+    .ext_data     (ext_data),
+    .ext_frame    (ext_frame),
+    .ext_pass     (ext_pass),
+    .load_start   (load_start),
+    .load_done    (load_done),
+    .xfer_start   (xfer_start),
+    .xfer_pass    (pass_num),
+    .xfer_done    (xfer_done),
+    .frame_number (frame_number),
+    .smp_drops    (smp_drops),
+    .sym_drops    (sym_drops),
+    .ext_drops    (ext_drops),
+    .stream_drop  (st_drop),
+    .xin_valid    (xin_valid),
+    .xin_llr0     (xin_llr0),
+    .xin_llr1     (xin_llr1),
+    .xin_llr2     (xin_llr2),
+    .frd_valid    (frd_valid),
+    .frd_j        (frd_j),
+    .r_valid      (r_valid),
+    .r0_i         (r0_i),
+    .r0_q         (r0_q),
+    .r1_i         (r1_i),
+    .r1_q         (r1_q),
+    .osym_wreq    (osym_wreq),
+    .osym_waddr   (osym_waddr),
+    .osym_wdata   (osym_wdata),
+    .edge_sym     (edge_sym)
   );
+
+  assign st_stream = {frame_number, ext_drops, sym_drops, smp_drops};
 
   // Own-symbol memory, written in the load and read in sweeps
   logic        osym_req;
@@ -572,11 +599,16 @@ module pcc
     .tap_q       (tap_q),
     .gain_i      (gain_i),
     .gain_q      (gain_q),
+    .pass_frame  (frame_number),
+    .pass_number (pass_num),
     .res_room    (res_room),
     .res_valid   (res_valid),
     .res_ready   (res_ready),
+    .res_first   (res_first),
     .res_last    (res_last),
     .res_data    (res_data),
+    .res_frame   (res_frame),
+    .res_pass    (res_pass),
     .pass_done   (pass_done),
     .nz_valid    (nz_valid),
     .nz_seg      (nz_seg),

@@ -41,6 +41,8 @@ module pcc_apb (
   input  logic                  st_busy,
   input  logic [15:0]           st_clamp,
   input  logic                  st_frame_done,
+  input  logic [27:0]           st_stream,
+  input  logic                  st_drop,
 
   // core-side register reads
   output logic                  creg_req,
@@ -89,12 +91,13 @@ module pcc_apb (
   logic                take_ack;
   logic                commit_waiting;
   logic                need_commit;
-  logic [1:0]          irq_status;
-  logic [1:0]          irq_enable;
+  logic [2:0]          irq_status;
+  logic [2:0]          irq_enable;
   logic [7:0]          status_frames;
   logic [7:0]          status_seq;
   logic                status_busy;
   logic [15:0]         status_clamp;
+  logic [27:0]         status_stream;
   logic                status_toggle;
   logic                status_ack;
   logic                creg_toggle;
@@ -110,6 +113,8 @@ module pcc_apb (
   logic [7:0]          snap_seq;
   logic                snap_busy;
   logic [15:0]         snap_clamp;
+  logic [27:0]         snap_stream;
+  logic                snap_drop;
   logic                take_toggle;
   logic                creg_done_toggle;
 
@@ -146,6 +151,7 @@ module pcc_apb (
   logic        is_clamp;
   logic        is_irq_status;
   logic        is_irq_enable;
+  logic        is_stream;
   logic        is_core;
   logic        core_valid;
   logic [31:0] read_value;
@@ -159,6 +165,7 @@ module pcc_apb (
   assign is_clamp = (word == 10'h042);
   assign is_irq_status = (word == 10'h043);
   assign is_irq_enable = (word == 10'h044);
+  assign is_stream = (word == 10'h045);
   assign is_core = (word[9:6] == 4'h2);
   assign core_valid = (word[5:0] < 6'(2 * pcc_pkg::TAPS)) | (word[5:2] == 4'h8);
   assign commit_refused = commit_waiting | p_rst_x;
@@ -191,9 +198,11 @@ module pcc_apb (
     end else if (is_clamp) begin
       read_value[15:0] = status_clamp;
     end else if (is_irq_status) begin
-      read_value[1:0] = irq_status;
+      read_value[2:0] = irq_status;
     end else if (is_irq_enable) begin
-      read_value[1:0] = irq_enable;
+      read_value[2:0] = irq_enable;
+    end else if (is_stream) begin
+      read_value[27:0] = status_stream;
     end
   end
 
@@ -228,7 +237,7 @@ module pcc_apb (
         end
       end else if (is_commit && apb_pwrite && apb_pwdata[0] && commit_refused) begin
         apb_pslverr <= 1'b1;
-      end else if (!(is_config || is_commit || is_status || is_clamp || is_irq_status || is_irq_enable)) begin
+      end else if (!(is_config || is_commit || is_status || is_clamp || is_irq_status || is_irq_enable || is_stream)) begin
         apb_pslverr <= 1'b1;
       end else if (!apb_pwrite) begin
         apb_prdata <= read_value;
@@ -322,26 +331,29 @@ module pcc_apb (
       status_seq <= '0;
       status_busy <= 1'b0;
       status_clamp <= '0;
+      status_stream <= '0;
     end else if (status_toggle != status_ack) begin
       status_ack <= status_toggle;
       status_frames <= snap_frames;
       status_seq <= snap_seq;
       status_busy <= snap_busy;
       status_clamp <= snap_clamp;
+      status_stream <= snap_stream;
     end
   end
 
   // raise and clear interrupt causes, a new cause wins over a clear
-  logic [1:0] irq_set;
-  logic [1:0] irq_next;
+  logic [2:0] irq_set;
+  logic [2:0] irq_next;
 
   assign irq_set[0] = (status_toggle != status_ack) & snap_done & ~p_rst_x;
   assign irq_set[1] = p_core_rst;
+  assign irq_set[2] = (status_toggle != status_ack) & snap_drop & ~p_rst_x;
 
   always_comb begin
     irq_next = irq_status;
     if (write_now && is_irq_status) begin
-      irq_next = irq_next & ~apb_pwdata[1:0];
+      irq_next = irq_next & ~apb_pwdata[2:0];
     end
     irq_next = irq_next | irq_set;
   end
@@ -356,7 +368,7 @@ module pcc_apb (
       irq_status <= irq_next;
       irq <= |(irq_next & irq_enable);
       if (write_now && is_irq_enable) begin
-        irq_enable <= apb_pwdata[1:0];
+        irq_enable <= apb_pwdata[2:0];
       end
       if (p_core_rst) begin
         need_commit <= 1'b1;
@@ -375,6 +387,7 @@ module pcc_apb (
   logic                creg_seen;
   logic [1:0]          creg_delay;
   logic                done_pending;
+  logic                drop_pending;
   logic                snap_dirty;
   logic                snap_idle;
   logic                snap_changed;
@@ -435,7 +448,7 @@ module pcc_apb (
 
   // send status when it changes or a frame ends
   assign snap_idle = (snap_toggle == status_done_ack);
-  assign snap_changed = (st_frames_done != snap_frames) | (st_seq_used != snap_seq) | (st_busy != snap_busy) | (st_clamp != snap_clamp);
+  assign snap_changed = (st_frames_done != snap_frames) | (st_seq_used != snap_seq) | (st_busy != snap_busy) | (st_clamp != snap_clamp) | (st_stream != snap_stream);
 
   always_ff @(posedge clk) begin
     if (c_rst_x) begin
@@ -445,19 +458,26 @@ module pcc_apb (
       snap_seq <= '0;
       snap_busy <= 1'b0;
       snap_clamp <= '0;
+      snap_stream <= '0;
+      snap_drop <= 1'b0;
       done_pending <= 1'b0;
+      drop_pending <= 1'b0;
       snap_dirty <= 1'b1;
-    end else if (snap_idle && (snap_dirty || done_pending || st_frame_done || snap_changed)) begin
+    end else if (snap_idle && (snap_dirty || done_pending || st_frame_done || drop_pending || st_drop || snap_changed)) begin
       snap_toggle <= ~snap_toggle;
       snap_done <= done_pending | st_frame_done;
+      snap_drop <= drop_pending | st_drop;
       snap_frames <= st_frames_done;
       snap_seq <= st_seq_used;
       snap_busy <= st_busy;
       snap_clamp <= st_clamp;
+      snap_stream <= st_stream;
       done_pending <= 1'b0;
+      drop_pending <= 1'b0;
       snap_dirty <= 1'b0;
-    end else if (st_frame_done) begin
-      done_pending <= 1'b1;
+    end else begin
+      done_pending <= done_pending | st_frame_done;
+      drop_pending <= drop_pending | st_drop;
     end
   end
 

@@ -10,24 +10,36 @@ module pcc_ingress (
   output logic               smp_ready,
   input  logic               smp_first,
   input  logic [23:0]        smp_data,
+  input  logic [3:0]         smp_frame,
 
   // own-symbol port
   input  logic               sym_valid,
   output logic               sym_ready,
   input  logic               sym_first,
   input  logic [15:0]        sym_data,
+  input  logic [3:0]         sym_frame,
 
   // extrinsic port
   input  logic               ext_valid,
   output logic               ext_ready,
   input  logic               ext_first,
   input  logic [47:0]        ext_data,
+  input  logic [3:0]         ext_frame,
+  input  logic [1:0]         ext_pass,
 
   // sequencer
   input  logic               load_start,
   output logic               load_done,
   input  logic               xfer_start,
+  input  logic [1:0]         xfer_pass,
   output logic               xfer_done,
+
+  // stream status
+  output logic [3:0]         frame_number,
+  output logic [7:0]         smp_drops,
+  output logic [7:0]         sym_drops,
+  output logic [7:0]         ext_drops,
+  output logic               stream_drop,
 
   // soft mapper
   output logic               xin_valid,
@@ -55,112 +67,110 @@ module pcc_ingress (
   localparam int SYMBOL_BEATS = pcc_pkg::FRAME_SYMBOLS / 4 + 6;
   localparam int EXTRINSIC_BEATS = pcc_pkg::FRAME_SYMBOLS;
 
+  // Port registers
+  // Every pin is registered next to it in every cycle, and the keep decision is made from these
+  // registers in the next cycle.
+  logic        smp_port_first;
+  logic [23:0] smp_port_data;
+  logic [3:0]  smp_port_frame;
+  logic        sym_port_first;
+  logic [15:0] sym_port_data;
+  logic [3:0]  sym_port_frame;
+  logic        ext_port_first;
+  logic [47:0] ext_port_data;
+  logic        ext_port_frame_match;
+  logic        ext_port_pass_match;
+  logic        ext_port_match;
+  logic [5:0]  ext_tag;
+
+  always_ff @(posedge clk) begin
+    smp_port_first <= smp_first;
+    smp_port_data <= smp_data;
+    smp_port_frame <= smp_frame;
+    sym_port_first <= sym_first;
+    sym_port_data <= sym_data;
+    sym_port_frame <= sym_frame;
+    ext_port_first <= ext_first;
+    ext_port_data <= ext_data;
+  end
+
+  // Compare the extrinsic tag in front of the port register, because a kept extrinsic goes straight to
+  // the soft mapper and cannot be taken back. The frame and pass halves are registered apart to keep
+  // the compare within three gate levels.
+  always_ff @(posedge clk) begin
+    ext_port_frame_match <= ext_frame == ext_tag[5:2];
+    ext_port_pass_match <= ext_pass == ext_tag[1:0];
+  end
+
+  assign ext_port_match = ext_port_frame_match & ext_port_pass_match;
+
   // sample port
-  logic        smp_hunt;
-  logic [12:0] smp_count;
-  logic        smp_hunt_now;
-  logic [12:0] smp_count_now;
-  logic        smp_take;
-  logic        smp_last;
-  logic        smp_wr;
-  logic [12:0] smp_wr_index;
-  logic [23:0] smp_wr_data;
+  logic        smp_hunting;
+  logic        smp_keep;
+  logic [12:0] smp_index;
+  logic        smp_final;
+  logic        smp_drop;
   logic        smp_done;
+  logic [10:0] smp_wr_address;
+  logic [23:0] smp_wr_data;
 
-  // a start restarts the frame, including a beat taken in the same cycle
-  assign smp_hunt_now = smp_hunt | load_start;
-  assign smp_count_now = load_start ? 13'd0 : smp_count;
-  assign smp_take = smp_valid & smp_ready & (~smp_hunt_now | smp_first);
-  assign smp_last = smp_take & (smp_count_now == 13'(SAMPLE_BEATS - 1));
-
-  always_ff @(posedge clk) begin
-    if (rst_port) begin
-      smp_ready <= 1'b0;
-    end else if (smp_last) begin
-      smp_ready <= 1'b0;
-    end else if (load_start) begin
-      smp_ready <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      smp_hunt <= 1'b1;
-      smp_count <= '0;
-      smp_wr <= 1'b0;
-      smp_done <= 1'b0;
-    end else begin
-      smp_hunt <= smp_hunt_now & ~smp_take;
-      smp_count <= smp_take ? smp_count_now + 13'd1 : smp_count_now;
-      smp_wr <= smp_take;
-      if (load_start) begin
-        smp_done <= 1'b0;
-      end else if (smp_wr && smp_wr_index == 13'(SAMPLE_BEATS - 1)) begin
-        smp_done <= 1'b1;
-      end
-    end
-  end
+  pcc_stream_port #(.BEATS(SAMPLE_BEATS), .BITS(13)) u_smp_port (
+    .clk        (clk),
+    .rst        (rst),
+    .rst_port   (rst_port),
+    .valid      (smp_valid),
+    .ready      (smp_ready),
+    .start      (load_start),
+    .restart    (smp_drop),
+    .first      (smp_port_first),
+    .moved      (),
+    .hunting    (smp_hunting),
+    .keep       (smp_keep),
+    .index      (smp_index),
+    .final_beat (smp_final)
+  );
 
   always_ff @(posedge clk) begin
-    if (smp_take) begin
-      smp_wr_index <= smp_count_now;
-      smp_wr_data <= smp_data;
+    if (smp_keep) begin
+      smp_wr_address <= smp_index[12:2];
+      smp_wr_data <= smp_port_data;
     end
   end
 
   // own-symbol port
-  logic        sym_hunt;
-  logic [10:0] sym_count;
-  logic        sym_hunt_now;
-  logic [10:0] sym_count_now;
-  logic        sym_take;
-  logic        sym_last;
-  logic        sym_wr;
+  logic        sym_hunting;
+  logic        sym_keep;
+  logic [10:0] sym_index;
+  logic        sym_final;
+  logic        sym_drop;
+  logic        sym_done;
   logic [10:0] sym_wr_beat;
   logic [15:0] sym_wr_data;
   logic [47:0] sym_gather;
-  logic        sym_done;
   logic [5:0]  edge_we;
   logic [2:0]  gather_we;
   logic        word_we;
 
-  assign sym_hunt_now = sym_hunt | load_start;
-  assign sym_count_now = load_start ? 11'd0 : sym_count;
-  assign sym_take = sym_valid & sym_ready & (~sym_hunt_now | sym_first);
-  assign sym_last = sym_take & (sym_count_now == 11'(SYMBOL_BEATS - 1));
+  pcc_stream_port #(.BEATS(SYMBOL_BEATS), .BITS(11)) u_sym_port (
+    .clk        (clk),
+    .rst        (rst),
+    .rst_port   (rst_port),
+    .valid      (sym_valid),
+    .ready      (sym_ready),
+    .start      (load_start),
+    .restart    (sym_drop),
+    .first      (sym_port_first),
+    .moved      (),
+    .hunting    (sym_hunting),
+    .keep       (sym_keep),
+    .index      (sym_index),
+    .final_beat (sym_final)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst_port) begin
-      sym_ready <= 1'b0;
-    end else if (sym_last) begin
-      sym_ready <= 1'b0;
-    end else if (load_start) begin
-      sym_ready <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sym_hunt <= 1'b1;
-      sym_count <= '0;
-      sym_wr <= 1'b0;
-      sym_done <= 1'b0;
-    end else begin
-      sym_hunt <= sym_hunt_now & ~sym_take;
-      sym_count <= sym_take ? sym_count_now + 11'd1 : sym_count_now;
-      sym_wr <= sym_take;
-      if (load_start) begin
-        sym_done <= 1'b0;
-      end else if (sym_wr && sym_wr_beat == 11'(SYMBOL_BEATS - 1)) begin
-        sym_done <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sym_take) begin
-      sym_wr_beat <= sym_count_now;
-      sym_wr_data <= sym_data;
+    if (sym_keep) begin
+      sym_wr_beat <= sym_index;
+      sym_wr_data <= sym_port_data;
     end
   end
 
@@ -173,14 +183,14 @@ module pcc_ingress (
       word_we <= 1'b0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        edge_we[k] <= sym_take & (sym_count_now == 11'(k));
+        edge_we[k] <= sym_keep & (sym_index == 11'(k));
       end
-      edge_we[4] <= sym_take & (sym_count_now == 11'd1028);
-      edge_we[5] <= sym_take & (sym_count_now == 11'd1029);
+      edge_we[4] <= sym_keep & (sym_index == 11'd1028);
+      edge_we[5] <= sym_keep & (sym_index == 11'd1029);
       for (int k = 0; k < 3; k++) begin
-        gather_we[k] <= sym_take & (sym_count_now[1:0] == 2'(k));
+        gather_we[k] <= sym_keep & (sym_index[1:0] == 2'(k));
       end
-      word_we <= sym_take & (sym_count_now[1:0] == 2'd3);
+      word_we <= sym_keep & (sym_index[1:0] == 2'd3);
     end
   end
 
@@ -212,55 +222,136 @@ module pcc_ingress (
     end
   end
 
-  assign load_done = smp_done & sym_done;
+  // Frame numbers
+  // A kept first beat gives its port a number. Once both ports have one, the next cycle registers
+  // which is older, and the cycle after that the older port drops its frame and looks again.
+  logic [3:0] smp_number;
+  logic [3:0] sym_number;
+  logic       smp_numbered;
+  logic       sym_numbered;
+  logic       compare;
+  logic [3:0] number_gap;
+  logic       numbers_equal;
 
-  // extrinsic port
-  logic        ext_hunt;
-  logic [11:0] ext_count;
-  logic        ext_hunt_now;
-  logic [11:0] ext_count_now;
-  logic        ext_take;
-  logic        ext_last;
-
-  assign ext_hunt_now = ext_hunt | xfer_start;
-  assign ext_count_now = xfer_start ? 12'd0 : ext_count;
-  assign ext_take = ext_valid & ext_ready & (~ext_hunt_now | ext_first);
-  assign ext_last = ext_take & (ext_count_now == 12'(EXTRINSIC_BEATS - 1));
-
-  // ready is computed from the count of this cycle, so beats flow at one per cycle with no skid
   always_ff @(posedge clk) begin
-    if (rst_port) begin
-      ext_ready <= 1'b0;
-    end else if (ext_last) begin
-      ext_ready <= 1'b0;
-    end else if (xfer_start) begin
-      ext_ready <= 1'b1;
+    if (smp_keep && smp_hunting) begin
+      smp_number <= smp_port_frame;
+    end
+    if (sym_keep && sym_hunting) begin
+      sym_number <= sym_port_frame;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ext_hunt <= 1'b1;
-      ext_count <= '0;
-      xin_valid <= 1'b0;
-      xfer_done <= 1'b0;
+      smp_numbered <= 1'b0;
+      sym_numbered <= 1'b0;
+      smp_done <= 1'b0;
+      sym_done <= 1'b0;
     end else begin
-      ext_hunt <= ext_hunt_now & ~ext_take;
-      ext_count <= ext_take ? ext_count_now + 12'd1 : ext_count_now;
-      xin_valid <= ext_take;
-      if (xfer_start) begin
-        xfer_done <= 1'b0;
-      end else if (ext_last) begin
-        xfer_done <= 1'b1;
+      if (load_start || smp_drop) begin
+        smp_numbered <= 1'b0;
+        smp_done <= 1'b0;
+      end else begin
+        smp_numbered <= smp_numbered | (smp_keep & smp_hunting);
+        smp_done <= smp_done | smp_final;
+      end
+      if (load_start || sym_drop) begin
+        sym_numbered <= 1'b0;
+        sym_done <= 1'b0;
+      end else begin
+        sym_numbered <= sym_numbered | (sym_keep & sym_hunting);
+        sym_done <= sym_done | sym_final;
       end
     end
   end
 
+  // the sample frame is older when the gap is 1 to 8, the own-symbol frame when it is 9 to 15
+  assign compare = smp_numbered & sym_numbered & ~smp_drop & ~sym_drop;
+  assign number_gap = sym_number - smp_number;
+
   always_ff @(posedge clk) begin
-    if (ext_take) begin
-      xin_llr0 <= ext_data[15:0];
-      xin_llr1 <= ext_data[31:16];
-      xin_llr2 <= ext_data[47:32];
+    if (rst || load_start) begin
+      smp_drop <= 1'b0;
+      sym_drop <= 1'b0;
+      numbers_equal <= 1'b0;
+    end else begin
+      smp_drop <= compare && number_gap != 4'd0 && number_gap <= 4'd8;
+      sym_drop <= compare && number_gap > 4'd8;
+      numbers_equal <= compare && number_gap == 4'd0;
+    end
+  end
+
+  assign load_done = smp_done & sym_done & numbers_equal;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_number <= '0;
+    end else if (load_done) begin
+      frame_number <= smp_number;
+    end
+  end
+
+  // extrinsic port, tagged with the frame and pass that the transfer answers
+  logic        ext_moved;
+  logic        ext_hunting;
+  logic        ext_keep;
+  logic        ext_final;
+  logic        ext_dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ext_tag <= '0;
+    end else if (xfer_start) begin
+      ext_tag <= {frame_number, xfer_pass};
+    end
+  end
+
+  pcc_stream_port #(.BEATS(EXTRINSIC_BEATS), .BITS(12)) u_ext_port (
+    .clk        (clk),
+    .rst        (rst),
+    .rst_port   (rst_port),
+    .valid      (ext_valid),
+    .ready      (ext_ready),
+    .start      (xfer_start),
+    .restart    (1'b0),
+    .first      (ext_port_first & ext_port_match),
+    .moved      (ext_moved),
+    .hunting    (ext_hunting),
+    .keep       (ext_keep),
+    .index      (),
+    .final_beat (ext_final)
+  );
+
+  assign xin_valid = ext_keep;
+  assign xin_llr0 = ext_port_data[15:0];
+  assign xin_llr1 = ext_port_data[31:16];
+  assign xin_llr2 = ext_port_data[47:32];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xfer_done <= 1'b0;
+    end else if (xfer_start) begin
+      xfer_done <= 1'b0;
+    end else if (ext_final) begin
+      xfer_done <= 1'b1;
+    end
+  end
+
+  // Count the drops. stream_drop follows in the cycle after, with the counts that include it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ext_dropped <= 1'b0;
+      smp_drops <= '0;
+      sym_drops <= '0;
+      ext_drops <= '0;
+      stream_drop <= 1'b0;
+    end else begin
+      ext_dropped <= ext_moved & ext_hunting & ext_port_first & ~ext_port_match;
+      smp_drops <= smp_drops + 8'(smp_drop);
+      sym_drops <= sym_drops + 8'(sym_drop);
+      ext_drops <= ext_drops + 8'(ext_dropped);
+      stream_drop <= smp_drop | sym_drop | ext_dropped;
     end
   end
 
@@ -280,7 +371,7 @@ module pcc_ingress (
       bank_rd <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        bank_we[b] <= smp_take & (smp_count_now[1:0] == 2'(b));
+        bank_we[b] <= smp_keep & (smp_index[1:0] == 2'(b));
         bank_rd[b] <= frd_valid & (frd_j[0] == b[1]);
       end
     end
@@ -295,7 +386,7 @@ module pcc_ingress (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_req[b] = bank_we[b] | bank_rd[b];
-      bank_addr[b] = bank_we[b] ? smp_wr_index[12:2] : read_addr;
+      bank_addr[b] = bank_we[b] ? smp_wr_address : read_addr;
     end
   end
 

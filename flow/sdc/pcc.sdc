@@ -41,16 +41,16 @@ set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
 # Samples in
-set smp_in [get_ports {smp_valid smp_first smp_data[*]}]
+set smp_in [get_ports {smp_valid smp_first smp_data[*] smp_frame[*]}]
 set smp_out [get_ports smp_ready]
 
 # Own symbols in
-set sym_in [get_ports {sym_valid sym_first sym_data[*]}]
+set sym_in [get_ports {sym_valid sym_first sym_data[*] sym_frame[*]}]
 set sym_out [get_ports sym_ready]
 
 # Extrinsics in and residual out
-set ext_in [get_ports {ext_valid ext_first ext_data[*] res_ready}]
-set ext_out [get_ports {ext_ready res_valid res_last res_data[*]}]
+set ext_in [get_ports {ext_valid ext_first ext_data[*] ext_frame[*] ext_pass[*] res_ready}]
+set ext_out [get_ports {ext_ready res_valid res_first res_last res_data[*] res_frame[*] res_pass[*]}]
 
 # Configuration
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

@@ -16,8 +16,11 @@ module scan_shift_tb;
   wire         sym_ready;
   wire         ext_ready;
   wire         res_valid;
+  wire         res_first;
   wire         res_last;
   wire  [23:0] res_data;
+  wire  [3:0]  res_frame;
+  wire  [1:0]  res_pass;
   wire  [31:0] apb_prdata;
   wire         apb_pready;
   wire         apb_pslverr;
@@ -32,18 +35,25 @@ module scan_shift_tb;
     .smp_ready   (smp_ready),
     .smp_first   (1'b0),
     .smp_data    (24'd0),
+    .smp_frame   (4'd0),
     .sym_valid   (1'b0),
     .sym_ready   (sym_ready),
     .sym_first   (1'b0),
     .sym_data    (16'd0),
+    .sym_frame   (4'd0),
     .ext_valid   (1'b0),
     .ext_ready   (ext_ready),
     .ext_first   (1'b0),
     .ext_data    (48'd0),
+    .ext_frame   (4'd0),
+    .ext_pass    (2'd0),
     .res_valid   (res_valid),
     .res_ready   (1'b0),
+    .res_first   (res_first),
     .res_last    (res_last),
     .res_data    (res_data),
+    .res_frame   (res_frame),
+    .res_pass    (res_pass),
     .pclk        (pclk),
     .presetn     (1'b1),
     .apb_psel    (1'b0),

@@ -7,7 +7,8 @@ module pcc_x_tb;
   localparam realtime PCLK_START = 3.3;
   localparam realtime RESET_LENGTH = 40.0;
   localparam int CHECK_CYCLES = 2000;
-  localparam int CONTROLS = 9;
+  localparam int SINGLE_CONTROLS = 9;
+  localparam int CONTROLS = SINGLE_CONTROLS + 3;
 
   // Drive rst_n to X instead of low so that the check is seen to fail.
 `ifdef FAULT_RST_N_X
@@ -25,8 +26,11 @@ module pcc_x_tb;
   logic        sym_ready;
   logic        ext_ready;
   logic        res_valid;
+  logic        res_first;
   logic        res_last;
   logic [23:0] res_data;
+  logic [3:0]  res_frame;
+  logic [1:0]  res_pass;
   logic [31:0] apb_prdata;
   logic        apb_pready;
   logic        apb_pslverr;
@@ -39,8 +43,9 @@ module pcc_x_tb;
   int          res_data_unknown = 0;
   int          prdata_unknown = 0;
   bit          reported [CONTROLS];
-  string       names [CONTROLS] = '{"smp_ready", "sym_ready", "ext_ready", "res_valid", "res_last",
-                                    "apb_pready", "apb_pslverr", "irq", "scan_out"};
+  string       names [CONTROLS] = '{"smp_ready", "sym_ready", "ext_ready", "res_valid", "res_first",
+                                    "res_last", "apb_pready", "apb_pslverr", "irq", "res_frame",
+                                    "res_pass", "scan_out"};
 
   // Start pclk 3.3 ns late so that no pclk edge meets a clk edge within the run.
   always #(CLK_HALF) clk = ~clk;
@@ -58,18 +63,25 @@ module pcc_x_tb;
     .smp_ready   (smp_ready),
     .smp_first   (1'b0),
     .smp_data    (24'd0),
+    .smp_frame   (4'd0),
     .sym_valid   (1'b0),
     .sym_ready   (sym_ready),
     .sym_first   (1'b0),
     .sym_data    (16'd0),
+    .sym_frame   (4'd0),
     .ext_valid   (1'b0),
     .ext_ready   (ext_ready),
     .ext_first   (1'b0),
     .ext_data    (48'd0),
+    .ext_frame   (4'd0),
+    .ext_pass    (2'd0),
     .res_valid   (res_valid),
     .res_ready   (1'b1),
+    .res_first   (res_first),
     .res_last    (res_last),
     .res_data    (res_data),
+    .res_frame   (res_frame),
+    .res_pass    (res_pass),
     .pclk        (pclk),
     .presetn     (presetn),
     .apb_psel    (1'b0),
@@ -89,21 +101,31 @@ module pcc_x_tb;
 
   // Keep the outputs in one vector, because $isunknown of a function result goes wrong in
   // Icarus 13 once a real value has been formatted.
-  wire [23:0] controls = {scan_out, irq, apb_pslverr, apb_pready, res_last, res_valid, ext_ready, sym_ready, smp_ready};
+  wire [30:0] controls = {scan_out, res_pass, res_frame, irq, apb_pslverr, apb_pready, res_last, res_first, res_valid,
+                          ext_ready, sym_ready, smp_ready};
 
-  // map a bit of the vector to its output
+  // map a bit of the vector to its output, and to the bit within it
   function automatic int owner(int bit_index);
-    return bit_index < CONTROLS - 1 ? bit_index : CONTROLS - 1;
+    if (bit_index < SINGLE_CONTROLS) return bit_index;
+    if (bit_index < SINGLE_CONTROLS + 4) return SINGLE_CONTROLS;
+    if (bit_index < SINGLE_CONTROLS + 6) return SINGLE_CONTROLS + 1;
+    return SINGLE_CONTROLS + 2;
+  endfunction
+
+  function automatic int lowest(int output_index);
+    if (output_index <= SINGLE_CONTROLS) return output_index;
+    if (output_index == SINGLE_CONTROLS + 1) return SINGLE_CONTROLS + 4;
+    return SINGLE_CONTROLS + 6;
   endfunction
 
   // print every control output
   task automatic show_controls(string label);
     string line;
     line = label;
-    for (int index = 0; index < CONTROLS - 1; index++) begin
+    for (int index = 0; index < SINGLE_CONTROLS; index++) begin
       line = {line, $sformatf(" %s=%b", names[index], controls[index])};
     end
-    $display("%s scan_out=%h", line, scan_out);
+    $display("%s res_frame=%h res_pass=%h scan_out=%h", line, res_frame, res_pass, scan_out);
   endtask
 
   // count unknown control bits and data samples
@@ -115,7 +137,7 @@ module pcc_x_tb;
         if (!reported[owner(bit_index)]) begin
           reported[owner(bit_index)] = 1'b1;
           $display("  %0.3f ns: %s bit %0d is %b (%s sample)", $realtime, names[owner(bit_index)],
-                   bit_index - owner(bit_index), controls[bit_index], domain);
+                   bit_index - lowest(owner(bit_index)), controls[bit_index], domain);
         end
       end
     end

@@ -36,7 +36,7 @@ run() {
 
 compile tb_mem tests/unit/infra/tb_mem.sv tests/unit/infra/tb_mem_lane.sv rtl/pcc_mem_frame.sv rtl/pcc_mem_moment.sv rtl/pcc_mem_ownsym.sv rtl/pcc_mem_corr.sv rtl/pcc_icg.sv $models && run tb_mem
 compile tb_resets tests/unit/infra/tb_resets.sv rtl/pcc_resets.sv rtl/pcc_rst_sync.sv && run tb_resets
-compile tb_ingress rtl/pcc_pkg.sv tests/unit/infra/tb_ingress.sv rtl/pcc_ingress.sv rtl/pcc_mem_frame.sv rtl/pcc_icg.sv $models && run tb_ingress
+compile tb_ingress rtl/pcc_pkg.sv tests/unit/infra/tb_ingress.sv rtl/pcc_stream_port.sv rtl/pcc_ingress.sv rtl/pcc_mem_frame.sv rtl/pcc_icg.sv $models && run tb_ingress
 compile tb_apb rtl/pcc_pkg.sv tests/unit/infra/tb_apb.sv rtl/pcc_apb.sv rtl/pcc_sync.sv rtl/pcc_resets.sv rtl/pcc_rst_sync.sv && run tb_apb
 
 # show that a bad expected value fails in every bench

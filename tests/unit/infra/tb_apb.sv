@@ -42,6 +42,8 @@ module tb_apb;
   logic        st_busy = 1'b0;
   logic [15:0] st_clamp = '0;
   logic        st_frame_done = 1'b0;
+  logic [27:0] st_stream = '0;
+  logic        st_drop = 1'b0;
   logic        creg_req;
   logic [5:0]  creg_addr;
   logic [31:0] creg_data;
