@@ -204,6 +204,29 @@ module tb_apb;
       write_expect("write to GAIN_I", 12'h280, 32'h1, 1'b1);
     end
 
+    $display("stream status and drop interrupt");
+    write_expect("IRQ_ENABLE drop only", 12'h110, 32'h4, 1'b0);
+    read_expect("IRQ_ENABLE", 12'h110, 32'h4, 1'b0);
+    @(posedge clk);
+    st_stream <= {4'd7, 8'd3, 8'd2, 8'd1};
+    st_drop <= 1'b1;
+    @(posedge clk);
+    st_drop <= 1'b0;
+    repeat (8) @(posedge pclk);
+    read_expect("STREAM", 12'h114, 32'h0703_0201, 1'b0);
+    read_expect("IRQ_STATUS drop", 12'h10C, 32'h4, 1'b0);
+    expect_equal("irq on drop", irq, 1);
+    write_expect("IRQ_STATUS clear", 12'h10C, 32'h4, 1'b0);
+    repeat (2) @(posedge pclk);
+    expect_equal("irq after clear", irq, 0);
+    @(posedge clk);
+    st_stream <= {4'd8, 8'd3, 8'd2, 8'd1};
+    repeat (8) @(posedge pclk);
+    read_expect("STREAM after a new frame number", 12'h114, 32'h0803_0201, 1'b0);
+    read_expect("IRQ_STATUS without a drop", 12'h10C, 32'h0, 1'b0);
+    write_expect("write to STREAM ignored", 12'h114, 32'hffff_ffff, 1'b0);
+    write_expect("IRQ_ENABLE off", 12'h110, 32'h0, 1'b0);
+
     $display("core-side read meets a core reset while it waits");
     begin
       logic [31:0] rdata;
@@ -228,6 +251,7 @@ module tb_apb;
     read_expect("GAIN_I during reset", 12'h280, 32'h0, 1'b1);
     write_expect("COMMIT during reset", 12'h100, 32'h1, 1'b1);
     read_expect("STATUS during reset", 12'h104, 32'h2_0000, 1'b0);
+    read_expect("STREAM during reset", 12'h114, 32'h0, 1'b0);
     read_expect("IRQ_STATUS", 12'h10C, 32'h2, 1'b0);
     expect_equal("cfg_freq default", cfg_freq, 0);
     expect_equal("cfg_seq default", cfg_seq, 0);
@@ -274,6 +298,7 @@ module tb_apb;
     read_expect("COMMIT", 12'h100, 32'h0, 1'b0);
     expect_equal("cfg_freq kept", cfg_freq, 24'h777);
     expect_equal("cfg_seq kept", cfg_seq, 3);
+    read_expect("STREAM brought up to date", 12'h114, 32'h0803_0201, 1'b0);
 
     $display("%0d checks", checks);
     if (failures == 0) begin
