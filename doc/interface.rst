@@ -352,6 +352,10 @@ while its port is closed waits at the port with valid high.
      - low
      - high until extrinsic 4095 of the kept transfer is taken
 
+In a load, a port whose complete frame is then dropped for its number opens
+again (see `Frame numbers`_), so its ready output can fall and rise again
+before the kept frame.
+
 At the start of a load both input ports open in the cycle after the sequencer
 starts the load. Each port then takes and drops beats until one with its
 first bit set, takes that beat as sample 0 (or own-symbol beat 0), and closes
@@ -388,12 +392,13 @@ At a load each input port finds a frame by its first bit and notes the
 frame's number. Once both ports have a number, the block compares them. If the
 numbers differ, the frame with the older number is dropped. The sample frame
 is the older when (``sym_frame`` - ``smp_frame``) mod 16 is 1 to 8, and the
-own-symbol frame when it is 9 to 15. The port whose frame is dropped takes and
-drops beats until its next first bit, keeps that frame and compares again. If
-that port had already closed, its ready output rises again no later than the
-third rising edge of ``clk`` after the edge at which the other port's first
-beat moved. The load ends once both ports hold a complete frame and the
-numbers are equal.
+own-symbol frame when it is 9 to 15. The port whose frame is dropped returns
+to looking for a first bit at the third rising edge of ``clk`` after the edge
+at which the later of the two first beats moved. Beats that it took up to that
+edge are discarded, and beats that it takes after it are dropped until its next
+first bit. It keeps that frame and the block compares again. If the port had
+already closed, its ready output rises again at that same edge. The load ends
+once both ports hold a complete frame and the numbers are equal.
 
 This order is exact while the two numbers differ by at most 7. Sources that
 start in step give equal numbers at every load, and each load that a core

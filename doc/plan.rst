@@ -121,8 +121,8 @@ Units
      - frame phases, sweep tokens, clock-gate enables, status counters
    * - input ports
      - ``pcc_ingress``
-     - samples to the frame memory, own symbols to the own-symbol memory and the edge register,
-       frame-number and tag checks, extrinsic skid buffer, frame read port
+     - port registers, samples to the frame memory, own symbols to the own-symbol memory and the edge
+       register, frame-number and tag checks, frame read port
    * - reference regenerator
      - ``pcc_regen``
      - own-symbol fetch, table-based pulse shaper, Farrow fine delay, NCO and rotation
@@ -137,7 +137,7 @@ Units
      - segment weights, LDL^H factorization, substitution
    * - replica and canceller
      - ``pcc_replica``
-     - replica FIR, residual FIFO and port, noise power per segment
+     - replica FIR, residual FIFO, residual port register with its skid register, noise power per segment
    * - wrappers
      - ``pcc_mem_*``, ``pcc_icg``, ``pcc_sync``, ``pcc_rst_sync``
      - SRAM macros, clock gates and synchronizers
@@ -369,14 +369,21 @@ outputs are registered next to it.
 
 Each input port registers all of its pins in a port register next to them in every cycle. In front of
 that register stand only the AND of valid with ready, which marks a beat that moved, and on the extrinsic
-port the 6-bit equality of ``ext_frame`` and ``ext_pass`` with the tag of the pass just sent. That tag is
-held in a register while the port is open, and the one-bit result is registered with the beat, so no pin
-passes more than three gate levels before a flop. The keep decision is made in the next cycle from the
-port register and the port's state flops: a beat is kept when the port is filling a frame or transfer, or
-when it carries the first bit (on the extrinsic port with a matching tag) while the port looks for one.
-Ready looks one beat ahead, so that it falls at the edge at which the last beat moves. It counts the beat
-held in the port register as well as those already counted, from comparisons of the count that are
-themselves registered.
+port the equality of ``ext_frame`` and ``ext_pass`` with the tag of the pass just sent. That tag is
+held in a register while the port is open, and the equality is registered with the beat as two bits, one
+for the frame and one for the pass, so that no pin passes more than three gate levels before a flop. The
+keep decision is made in the next cycle from the port register and the port's state flops: a beat is kept
+when the port is filling a frame or transfer, or when it carries the first bit (on the extrinsic port with
+both halves of the tag equal) while the port looks for one. Ready looks one beat ahead, so that it falls at
+the edge at which the last beat moves. It counts the beat held in the port register as well as those
+already counted, from comparisons of the count that are themselves registered, so that valid is the only
+pin in front of the ready flop. The three ports share this control (``pcc_stream_port``).
+
+The residual port works the same way in the other direction. Its outputs come straight from the port
+register, and ``res_ready`` only selects that register's next value, the one for a taken or empty beat or
+the one for a held beat. The FIFO hands a sample over whenever the skid register behind the port register
+is empty, and the skid register keeps that sample when the port register is held. The FIFO pointers and
+the credit count therefore never see the pin, and the port still moves one sample a cycle after a stall.
 
 The two frame numbers are compared away from this path. A kept first beat loads its number into the
 port's number register, the next cycle registers which of the two numbers is the older, and the cycle

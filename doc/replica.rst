@@ -148,12 +148,13 @@ component held from the cycle before.
 Residual FIFO and credit
 ------------------------
 
-The FIFO holds 32 residuals (``RES_FIFO_BITS`` = 5) of 24 bits with a last flag. It never has to
-refuse a write, because the sequencer issues a token only when the FIFO can take every residual that
-is already on its way.
+The FIFO holds 32 residuals (``RES_FIFO_BITS`` = 5) of 24 bits with a first and a last flag. The first
+flag is set on the first write after reset and on the first write after a residual with the last flag,
+which is residual 0 of the next pass. The FIFO never has to refuse a write, because the sequencer issues a
+token only when the FIFO can take every residual that is already on its way.
 
 The unit counts reserved residuals. The count goes up by two for every token in a pass with tok_j
-at least 0, and down by one for every residual moved from the FIFO into the port register. res_room
+at least 0, and down by one for every residual moved from the FIFO into the port stage. res_room
 is a register that is high when the count is at most 30, so one more pair always fits. A token
 counts from the edge that ends its tok_valid cycle, and res_room reflects it in the next cycle. The
 sequencer samples res_room one cycle before it issues the token. This is safe because tokens are at
@@ -180,17 +181,34 @@ Residual port
    * - res_data[23:0]
      - out
      - e_i in bits 11:0, e_q in bits 23:12 (flops)
+   * - res_first
+     - out
+     - set with residual 0 of a pass (flop)
    * - res_last
      - out
      - set with residual 8191 of a pass (flop)
+   * - res_frame[3:0], res_pass[1:0]
+     - out
+     - pass_frame and pass_number, registered (flops)
    * - res_ready
      - in
      - the receiver takes the residual in a cycle where res_valid and res_ready are both high
 
-The port register is loaded from the FIFO whenever it is empty or its residual is taken. When you
-hold res_ready low, the FIFO fills, res_room falls, and the sequencer stops issuing tokens, so every
-unit stops with it. The residuals already in the pipeline land in the FIFO, and none is lost or
-repeated however long the stall lasts. The pass resumes where it stopped when res_ready rises again.
+The port stage is the port register and a skid register behind it. The FIFO moves its oldest residual
+into the stage whenever the skid register is empty. The port register takes the skid register's
+residual, or else the FIFO's, whenever it is empty or its residual is taken, and the skid register keeps
+the residual that the FIFO moved while the port register was held. res_ready therefore only selects the
+port register's next value and clears the skid register, and it reaches neither the FIFO pointers nor the
+credit count. While res_valid is low, res_first, res_last and res_data carry no meaning, and res_data
+follows the FIFO's oldest entry.
+
+When you hold res_ready low, the FIFO fills, res_room falls, and the sequencer stops issuing tokens, so
+every unit stops with it. The residuals already in the pipeline land in the FIFO, and none is lost or
+repeated however long the stall lasts. The pass resumes where it stopped when res_ready rises again, at
+one residual a cycle until the FIFO has drained.
+
+res_frame and res_pass are registered from pass_frame and pass_number in every cycle. Those inputs change
+only between passes, while no residual is in the port stage, so they hold with every residual of a pass.
 
 pass_done pulses for one cycle, in the cycle after residual 8191 is taken.
 
@@ -245,7 +263,8 @@ Ports
    * - rst_port
      - 1
      - in
-     - clears res_valid, res_last and res_data, asserted one cycle before rst and released with it
+     - clears res_valid, the skid register's valid flag, res_frame and res_pass, asserted one cycle before
+       rst and released with it
    * - mode
      - 2
      - in
@@ -286,12 +305,16 @@ Ports
      - 18 each
      - in
      - g, stable through a pass
+   * - pass_frame, pass_number
+     - 4, 2
+     - in
+     - frame number and pass number of the pass, stable through a pass
    * - res_room
      - 1
      - out
      - the FIFO can take one more pair (flop)
-   * - res_valid, res_ready, res_last, res_data
-     - 1, 1, 1, 24
+   * - res_valid, res_ready, res_first, res_last, res_data, res_frame, res_pass
+     - 1, 1, 1, 1, 24, 4, 2
      -
      - residual port, see above
    * - pass_done
@@ -309,10 +332,12 @@ segment number and restart comes from p_j.
 Reset
 -----
 
-rst_port rises one cycle before rst, and it clears the port register and stops the FIFO from moving
-a residual into it, so no residual is offered while the logic behind the port is in reset. rst then
-clears the FIFO pointers, the credit count (res_room is high after reset), the step sequencer, the
-pipeline controls, nz_valid and pass_done. Data registers have no reset.
+rst_port rises one cycle before rst. It clears res_valid and the skid register's valid flag and stops
+the FIFO from moving a residual into the port stage, so no residual is offered while the logic behind
+the port is in reset. rst then clears the FIFO pointers, the credit count (res_room is high after
+reset), the first flag of the next write, the step sequencer, the pipeline controls, nz_valid and
+pass_done. Data registers have no reset, and neither have res_first, res_last and res_data, which
+count only while res_valid is high.
 
 If a pair arrives less than four cycles after the one before, it restarts the steps and the earlier
 pair is lost. The sequencer must never do this in a pass.
