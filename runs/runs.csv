@@ -28,3 +28,5 @@ grt_r2,grt,1.0395,-51.4,-116.6,-0.6,0,,,,same database at the base period; worst
 drt_r1,drt,,,,,,0,,,first attempt killed by the memory limit at 42 GB; second at 6 threads converged in 7 passes (51334 5574 3040 61 8 8 0) in 7256 s; 1372793 um; 0 antenna violations
 drt_r1,drt (extracted),1.0,-56.7,-767.3,-44.5,,0,,,routed database extracted with the kit's RC rules at the start of the ECO stage
 drt_r1,drt (extracted),1.0395,-33.0,-59.3,-44.5,,0,,,same database at the base period; hold TNS -7978.7 ps
+ports_r1,synth (units alone),1.0,,,,,,,,pcc_ingress and pcc_res_fifo alone at SS; input pins at most 3 cell levels (res_ready 4) with 320.4 ps worst slack; 6 levels and 48.8 ps before
+synth_frames,synth,,,,,,,,212652,make synth at f51bee7 with the frame numbers and port registers; 27911 flops; 212546 cells and 27680 flops at 934b270
