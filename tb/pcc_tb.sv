@@ -852,6 +852,7 @@ module pcc_tb;
       if (stray_first && smp_beat == STRAY_SAMPLE && kept_smp_frame(smp_index)) begin
         smp_first = 1'b1;
         smp_frame = 4'(draw(0));
+        note($sformatf("frame %0d: stray smp_first on sample %0d", load_frame, smp_beat));
       end
     end else begin
       smp_valid = 1'b0;
@@ -868,6 +869,7 @@ module pcc_tb;
       if (stray_first && sym_beat == STRAY_SYM_BEAT && kept_sym_frame(sym_index)) begin
         sym_first = 1'b1;
         sym_frame = 4'(draw(1));
+        note($sformatf("frame %0d: stray sym_first on beat %0d", load_frame, sym_beat));
       end
     end else begin
       sym_valid = 1'b0;
@@ -1018,6 +1020,7 @@ module pcc_tb;
         ext_first = 1'b1;
         ext_frame = 4'(draw(2));
         ext_pass = 2'(draw(2));
+        note($sformatf("frame %0d: stray ext_first on extrinsic %0d of transfer %0d", xport_frame, xfer_beat, xfer_pass));
       end
     end else begin
       ext_valid = 1'b0;
