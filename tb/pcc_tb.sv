@@ -771,6 +771,9 @@ module pcc_tb;
 
   bit smp_hold;
   bit stray_first;
+  int sym_pause_beat;
+  int sym_pause_cycles;
+  longint unsigned sym_pause_end;
   int smp_accepted;
   int sym_accepted;
   int port_errors;
@@ -782,6 +785,20 @@ module pcc_tb;
 
   function automatic bit kept_sym_frame(input int index);
     return loading && load_frame >= 0 && index == kept_sym[load_frame];
+  endfunction
+
+  // Pause the own-symbol source once before a beat of the kept frame.
+  function automatic bit sym_paused();
+    if (sym_pause_beat < 0 || sym_beat != sym_pause_beat || !kept_sym_frame(sym_index)) return 1'b0;
+    if (sym_pause_end == 0) begin
+      sym_pause_end = cycle + longint'(sym_pause_cycles);
+      $display("%s frame %0d: own-symbol source pauses %0d cycles before beat %0d", stamp(), load_frame,
+               sym_pause_cycles, sym_beat);
+    end
+    if (cycle < sym_pause_end) return 1'b1;
+    sym_pause_beat = -1;
+    sym_pause_end = 0;
+    return 1'b0;
   endfunction
 
   // Check that an input beat moved inside a load and not past the frame that the load keeps.
@@ -862,7 +879,7 @@ module pcc_tb;
 
     if (sym_valid && !sym_taken) begin
       // hold the beat
-    end else if (sym_index < sym_frames && !stall_now(1)) begin
+    end else if (sym_index < sym_frames && !sym_paused() && !stall_now(1)) begin
       sym_valid = 1'b1;
       {sym_first, sym_data} = sym_mem[number_case[sym_numbers[sym_index]] * SYM_BEATS + sym_beat];
       sym_frame = sym_first ? 4'(sym_numbers[sym_index]) : 4'(draw(1));
@@ -1616,6 +1633,10 @@ module pcc_tb;
     #(DRIVE_NS / 2.0);
     if (sym_ready !== 1'b0) fail("own-symbol port open after the 1,030 beats of its frame");
     if (smp_accepted % SAMPLES != 0) fail("bench: a sample frame is partly taken before the skip");
+
+    // The own symbols then pause past the end of the samples, and the initial estimate must wait for them.
+    sym_pause_beat = 8;
+    sym_pause_cycles = 12000;
     smp_hold = 1'b0;
     do begin
       @(posedge clk);
@@ -2032,6 +2053,9 @@ module pcc_tb;
     sym_beat = 0;
     smp_hold = 1'b0;
     stray_first = 1'b0;
+    sym_pause_beat = -1;
+    sym_pause_cycles = 0;
+    sym_pause_end = 0;
     smp_accepted = 0;
     sym_accepted = 0;
     port_errors = 0;
