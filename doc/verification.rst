@@ -151,7 +151,9 @@ the case folders and the frame numbers that the sources send them as.
        ``irq`` and is cleared; the decoder sends transfer 1 again before transfer 2. The sample source then
        skips seven frames, so the next load drops seven own-symbol frames. It then skips one more and
        starts the next frame only after the own-symbol port has closed, whose ready must rise again within
-       3 ``clk`` edges of the newer sample frame's first beat. No core reset is used. Stray first bits with
+       3 ``clk`` edges of the newer sample frame's first beat, and whose source then pauses for 12,000
+       cycles before beat 8, so that the own symbols complete after the samples and the initial estimate
+       must wait for them. No core reset is used. Stray first bits with
        random numbers sit inside every kept frame and transfer. All three frames are checked in full
      - S1, S2
    * - ``+test=apb_reset``
@@ -228,8 +230,8 @@ sampled on ``clk``. When another frame follows, the frame's count runs instead t
 next frame, which the block cannot accept before the frame ends. For the last frame the interrupt's delay
 is subtracted, measured on the earlier frames as the time from the next frame's first sample to ``irq``.
 Both counts therefore include the sequencer's turn-around to the next load and slightly overstate the
-figure. The cycles in which the extrinsic port is open while the decoder has not yet offered the first
-extrinsic of a transfer are subtracted. The run prints the worst frame as ``FIGURE frame_cycles``, the
+figure. The cycles in which the extrinsic port is open before the first extrinsic of the transfer that it
+keeps are subtracted, which includes any transfer that it drops. The run prints the worst frame as ``FIGURE frame_cycles``, the
 largest gap as ``FIGURE gap_cycles``, and the idle stretch as ``FIGURE idle_start_ns`` and
 ``FIGURE idle_end_ns``.
 
@@ -246,16 +248,18 @@ the repository root, build with Verilator and pass the plusargs of one run:
    build/tb/obj/pcc_tb +test=workload +period_ns=1.0395
 
 The Verilator build of the whole block takes about ten minutes on two threads. The twelve runs then take
-about 10 s together.
+about 15 s together in the sign-off build.
 
 For the four-state run, use ``make fourstate``.
 
 Surviving mutants
 -----------------
 
-The mutation check of ``signoff`` leaves six survivors. Each was run again on the mutated build that the
-check makes (``+signoff_mutant=N``), with the sign-off runs and with ``+test=stalls`` at seeds 3 to 12. Only
-one of them changes anything that the bench can see, and that change is in timing alone.
+The mutation check of ``signoff`` leaves five survivors on the RTL with frame numbers (numbers from the
+run at the merge of that RTL). Four of them stood before that change under other numbers and are described
+as they were found then: each was run again on the mutated build that the check makes
+(``+signoff_mutant=N``), with the sign-off runs and with ``+test=stalls`` at seeds 3 to 12. Only one of them
+changes anything that the bench can see, and that change is in timing alone.
 
 .. list-table::
    :header-rows: 1
@@ -264,34 +268,39 @@ one of them changes anything that the bench can see, and that change is in timin
    * - Number
      - Mutant
      - Finding
-   * - 6
-     - ``rtl/pcc_ingress.sv`` line 176, bit 4 of the beat count stuck at 0 in the edge-register write enable
-     - Not visible at any port. The compare that is hit is the one with beat 0, so beat 16 also writes
-       slot 0 of the edge register. That slot holds s[-16] to s[-13], and the regenerator never reads a
-       symbol below s[-10] (:doc:`regen`), so no output can change.
-   * - 95
-     - ``rtl/pcc_accum.sv`` line 657, ``!rw_complex`` stuck at 0 in the reweight advance
-     - Timing only. A real entry of a reweight then takes two cycles instead of one. The workload gives
+   * - 97
+     - ``rtl/pcc_accum.sv`` line 662, ``!rw_complex`` stuck at 0 in the reweight advance
+     - Timing only. A real entry of a reweight then takes two cycles instead of one. The workload gave
        ``frame_cycles`` 89,148 instead of 89,124 and ``gap_cycles`` 716 instead of 708, with every
        residual and result unchanged. The specification bounds these figures (91,000 and 1,000) and does
        not fix them to the cycle, so the bench does not pin them, and the mutant is left standing.
    * - 1
      - ``rtl/pcc_solver.sv`` line 419, address bit 2 of ``beat_valid`` inverted in the destination hazard
      - Open. Residuals, results and all figures equal the design's in every run. No test found.
-   * - 91
-     - ``rtl/pcc_replica.sv`` line 102, ``sample_take`` inverted for ``pair_vb``
+   * - 93
+     - ``rtl/pcc_replica.sv`` line 107, ``sample_take`` inverted for ``pair_vb``
      - Open, with the same evidence. The soft-symbol variance appears to be steady around each take,
        because the regenerated and soft-symbol streams are aligned inside the block and port stalls do
        not move one against the other. This was not shown.
-   * - 105
+   * - 107
      - ``rtl/pcc_solver.sv`` line 761, a constant in the ``scan_live`` logic of the diagonal scan
      - Open, with the same evidence. No run was found in which madd sums are still in the write port when
        a solve starts.
-   * - 108
+   * - 110
      - ``rtl/pcc_solver.sv`` line 953, ``write_imag`` stuck at 1
      - Open, with the same evidence. A complex entry has its imaginary part written right after the real
        one, and the hazard check holds readers until both are written, so only the unused imaginary part
        of a real entry is likely to change. This was not shown.
+   * - 4
+     - ``rtl/pcc_ingress.sv`` line 259, ``sym_done | sym_final`` stuck at 1
+     - Killed by a better test. The own-symbol frame was marked complete as soon as the numbers matched,
+       which no run showed, because the own symbols always ended long before the samples. The
+       frame_numbers run now pauses the own-symbol source past the end of the samples. On the mutated
+       build the last frame's residuals then differ from the first sample, and without the mutant the run
+       passes.
+
+The survivor of the earlier edge-register write enable in ``pcc_ingress`` is no longer drawn, since that
+code was rewritten with the port registers.
 
 Status
 ------
