@@ -305,6 +305,22 @@ code was rewritten with the port registers.
 Status
 ------
 
+The bench with frame numbers was run against the RTL that carries them (the frame-number RTL merged at
+commit 973b2c6, the bench at commit afebe63). ``signoff run signoff/pcc.toml --only
+lock,design,bench,coverage,mutants`` passes: all twelve runs of bench in 10.5 s of simulation, coverage
+99.4% of lines and 98.6% of branches, and mutants 29 of 30 and 16 of 20 caught, with the five survivors of
+`Surviving mutants`_. The figures are unchanged at ``bench_frame_cycles`` 89,124 and ``bench_gap_cycles``
+708. Before that RTL existed, the bench was run on the earlier core with the new ports added at its
+boundary and no frame-number logic behind them. There the runs with matching streams passed with the
+same figures, while core_reset failed as the review cases predict: the late transfer of S2 was taken as
+the next frame's transfer 1 (pass 2 residuals wrong, EXT_DROPS 0), and after S1 the frame ran with
+samples of number 10 and own symbols of number 11 (res_frame 10, results wrong, SMP_DROPS 0). The
+reopening of an own-symbol port within 3 edges and the stray first bits were not seen to fail on a bad
+design, since that core has neither rule.
+
+The earlier status below is that of the RTL and bench before the frame numbers.
+
+
 All ten runs pass against the RTL under ``signoff run signoff/pcc.toml --only lock,design,bench`` at
 commit d570217, which reports ``bench_frame_cycles`` 89,124 and ``bench_gap_cycles`` 708. An earlier
 failure of the workload and apb runs, in which a frame that followed another started its initial
