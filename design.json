@@ -39,6 +39,7 @@
     "rtl/pcc_softmap_tanh.sv",
     "rtl/pcc_solver.sv",
     "rtl/pcc_solver_mul.sv",
+    "rtl/pcc_stream_port.sv",
     "rtl/pcc_sync.sv"
   ],
   "inc": [],
@@ -88,6 +89,7 @@
       "+test=stalls +seed=2",
       "+test=apb",
       "+test=core_reset",
+      "+test=frame_numbers",
       "+test=apb_reset",
       "+test=both_resets",
       "+test=reset_min +seed=3",

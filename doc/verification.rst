@@ -30,21 +30,33 @@ Three sources and one sink model the neighbours of the block:
    * - Model
      - Behaviour
    * - sample source
-     - sends each frame's 8,192 samples from ``smp.hex`` and moves straight on to the next frame's
+     - sends each frame's 8,192 samples from ``smp.hex`` and moves straight on to the next frame's; the
+       frame number goes on ``smp_frame`` with the first beat
    * - own-symbol source
-     - sends each frame's 1,030 beats from ``sym.hex`` in the same way
+     - sends each frame's 1,030 beats from ``sym.hex`` in the same way, numbered on ``sym_frame``
    * - decoder
-     - after the residual with ``res_last`` of pass p is accepted, waits a set number of cycles and sends
-       transfer p (``ext1.hex`` to ``ext3.hex``), with ``ext_first`` on beat 0
+     - answers every pass that ends with ``res_last``: it waits a set number of cycles and sends transfer p
+       (``ext1.hex`` to ``ext3.hex``), with ``ext_first`` on beat 0 and the pass's ``res_frame`` and
+       ``res_pass`` on ``ext_frame`` and ``ext_pass``; a ``res_first`` that arrives before ``res_last``
+       makes it discard the pass in progress, and it takes residuals whatever waits at its extrinsic port
    * - residual sink
      - takes residuals and compares each one with ``res1.hex`` to ``res3.hex``
 
+A run gives each source a list of frame numbers. Normally both lists count up by one from the same
+number, modulo 16, and frames with equal numbers come from the same case folder, so a frame paired with
+another frame's own symbols leaves residuals that cannot match. The frame_numbers run starts the lists
+apart and lets one skip frames. At every load the bench works out from the spec's rule which frames the
+load keeps and how many it drops: starting at the next first beat of each source, the frame with the older
+number is dropped until the numbers are equal. The kept frame's case then gives every expected word, and
+the drop counts give the expected STREAM register. The bench commits the kept frame's set before the load
+starts.
+
 Every model obeys valid/ready. Valid never depends on ready, and a beat is held unchanged until it moves.
-While valid is low the data and first bit carry random values, so that a port that samples them without
-valid is caught. In the stall runs each model drops valid or ready in 30% of cycles, with occasional
-stalls of up to 128 cycles, from a random stream seeded by ``+seed``. The sources are never reset. After
-a core reset they carry on where they were, so that the block must drop the rest of an aborted frame or
-transfer and find the next first bit.
+While valid is low the data, first bit and number carry random values, so that a port that samples them
+without valid is caught, and so do the frame and tag numbers of every beat but a first one. In the stall runs each model drops valid or ready in 30% of cycles, with occasional
+stalls of up to 128 cycles, from a random stream seeded by ``+seed``. The sources and the decoder are never
+reset. After a core reset they carry on where they were, so that the block must drop the rest of an aborted
+frame or transfer, find the next first bit and pair the streams again by their numbers.
 
 Checks
 ------
@@ -56,9 +68,18 @@ Checks
    * - Check
      - Rule
    * - residuals
-     - every accepted residual equals the model's word, and ``res_last`` is set on sample 8191 only
+     - every accepted residual equals the model's word, ``res_first`` is set on sample 0 only and
+       ``res_last`` on sample 8191 only, and ``res_frame`` and ``res_pass`` give the kept frame's number and
+       the pass on every beat
    * - residual hold
-     - a residual offered while ``res_ready`` is low stays valid and unchanged
+     - a residual offered while ``res_ready`` is low stays valid and unchanged, with its marks and tag
+   * - input ports
+     - a sample or own-symbol beat moves only during a load and never past the frame that the load keeps;
+       an extrinsic beat moves only from the end of a pass until the 4,096th beat of the transfer tagged
+       with that pass
+   * - stream counts
+     - in mid-frame, at FRAME_DONE and after each core reset, STREAM equals the drops that the bench
+       expects since the last core reset and the number of the frame that the last load kept
    * - results
      - after FRAME_DONE, TAP_I, TAP_Q, GAIN_I, GAIN_Q and FIT_ENERGY equal ``regs.hex``
    * - status
@@ -66,7 +87,8 @@ Checks
        set in mid-frame, NEED_COMMIT is clear, CLAMP equals the last line of ``regs.hex`` and CLAMPED is
        its OR
    * - interrupt
-     - FRAME_DONE raises ``irq``, and ``irq`` falls once the bit is cleared
+     - FRAME_DONE raises ``irq``, and ``irq`` falls once the bit is cleared; DROP is set at FRAME_DONE
+       exactly when a frame or transfer was dropped since it was last cleared
    * - ports in reset
      - from the 4th edge of a clock after its reset pin falls until the 4th edge after it rises, the ready
        outputs and ``res_valid`` (or ``apb_pready``) are low
@@ -85,7 +107,8 @@ A run prints its progress, at most 40 error lines and a count, and ends with ``B
 Runs
 ----
 
-Each run is chosen by ``+test``. The runs in ``design.json`` are the sign-off set.
+Each run is chosen by ``+test``. The runs in ``design.json`` are the sign-off set. The Frames column gives
+the case folders and the frame numbers that the sources send them as.
 
 .. list-table::
    :header-rows: 1
@@ -96,57 +119,74 @@ Each run is chosen by ``+test``. The runs in ``design.json`` are the sign-off se
      - What it does
      - Review finding
    * - ``+test=workload``
-     - qpsk0, psk8_0, qpsk1
+     - qpsk0, psk8_0, qpsk1 as 14, 15, 0
      - three frames back to back with no stalls and a decoder that answers at once; each set is committed
        while the frame before runs; prints the throughput and gap figures, then leaves the block idle for
        6,000 cycles
      - R2, R3, R5
    * - ``+test=stalls +seed=1``, ``+seed=2``
-     - qpsk1, psk8_0
+     - qpsk1 or psk8_0 as 7
      - random stalls on all four data ports and a random decoder delay of 0 to 400 cycles
      -
    * - ``+test=apb``
-     - qpsk0, psk8_0
-     - unmapped and out-of-range addresses, core-side and read-only writes, read-back of the pending set,
-       a commit of 0; the second set written while the core takes the first, a second commit refused
+     - qpsk0, psk8_0 as 3, 4
+     - unmapped and out-of-range addresses (0x118 among them), core-side and read-only writes (STREAM
+       too), read-back of the pending set and of the three IRQ_ENABLE bits, a commit of 0; the second set written while the core takes the first, a second commit refused
        while the first waits, then random pending writes from transfer 3 of frame 0 to sample 200 of
        frame 1, which must run on the committed set alone
      - R9
    * - ``+test=core_reset``
-     - qpsk0 four times
+     - qpsk0, psk8_0, qpsk1 in turn as 5 to 12
      - ``rst_n`` alone for 40 ns in mid-load, mid-pass 1 and mid-transfer 1; a core-side read in the first
-       ``pclk`` cycle after each; NEED_COMMIT and CORE_RESET checked; a new commit; the fourth frame is
-       checked in full
-     - R7, R10
+       ``pclk`` cycle after each; NEED_COMMIT, CORE_RESET and a cleared STREAM checked; a new commit. Then
+       ``rst_n`` while the decoder works on pass 2 (STREAM read during the reset), so that its transfer
+       arrives after the reset and must be dropped at the next frame's transfer 1 (EXT_DROPS 1, pass 2
+       residuals checked); ``rst_n`` after 5,000 residuals of that frame's pass 2; and ``rst_n`` once the
+       own-symbol port has taken all 1,030 beats of frame 10 with the sample source held back. The last
+       frame must start with ``res_first``, end the decoder's partial pass, read SMP_DROPS 1 and match the
+       model in full
+     - R7, R10, S1, S2, S3
+   * - ``+test=frame_numbers``
+     - samples 12 to 3, 11, 13; own symbols 3 to 13
+     - the sample frames start seven numbers older than the own symbols, so the first load drops seven
+       of them across the wrap from 15 to 0 and compares at every distance from 7 down to 1; DROP raises
+       ``irq`` and is cleared; the decoder sends transfer 1 again before transfer 2. The sample source then
+       skips seven frames, so the next load drops seven own-symbol frames. It then skips one more and
+       starts the next frame only after the own-symbol port has closed, whose ready must rise again within
+       3 ``clk`` edges of the newer sample frame's first beat, and whose source then pauses for 12,000
+       cycles before beat 8, so that the own symbols complete after the samples and the initial estimate
+       must wait for them. No core reset is used. Stray first bits with
+       random numbers sit inside every kept frame and transfer. All three frames are checked in full
+     - S1, S2
    * - ``+test=apb_reset``
-     - psk8_0
+     - psk8_0 as 9
      - ``presetn`` alone for 40 ns in pass 2; a write in the first ``pclk`` cycle after it, read back; the
        register defaults checked; the frame must finish and match the model
      - R7
    * - ``+test=both_resets``
-     - qpsk1 twice
+     - qpsk1, psk8_0 as 15, 0
      - both resets in transfer 1, ``rst_n`` held 20 ns past ``presetn``; a write in the first cycle after
        ``presetn``; NEED_COMMIT and CORE_RESET set; a full set and a clean frame
      - R7, R10
    * - ``+test=reset_min +seed=3``
-     - qpsk0
+     - qpsk0 as 0
      - in pass 1, ``presetn`` for 40 ns starting in each ``clk`` cycle of a core-side read (96 starts),
        then ``rst_n`` the same way; each read ends with pslverr or the register's own value, and the next
        four reads of alternating registers return their own values; finally both resets released
        together, after which nothing is reported and a commit is taken
      - R8
    * - ``+test=edges``
-     - edge0, qpsk0
+     - edge0, qpsk0 as 2, 3
      - a strong own carrier at both ends of the frame, every residual checked, then the weaker qpsk0
        straight after it, whose first solve must not depend on the frame before
      - R1
    * - ``+test=zseg``
-     - zseg0, scaled0
+     - zseg0, scaled0 as 13, 14
      - a segment of zero power, CLAMP and CLAMPED checked, then scaled0, whose decoder scales its
        extrinsics by 0.4, so that \|g\|^2 V_s sets every weight of passes 2 and 3
      - R11
    * - ``+test=test_mode``
-     - qpsk0 twice
+     - qpsk0, psk8_0 as 10, 11
      - ``test_mode`` raised in mid-load, which must carry on; then ``rst_n`` and ``presetn`` pulsed in turn
        for 40 ns, with the ready outputs and ``res_valid`` low one ``clk`` edge after ``rst_n`` falls and
        ``irq`` following CORE_RESET within two ``pclk`` edges (the synchronizers are bypassed); leaving
@@ -195,8 +235,8 @@ sampled on ``clk``. When another frame follows, the frame's count runs instead t
 next frame, which the block cannot accept before the frame ends. For the last frame the interrupt's delay
 is subtracted, measured on the earlier frames as the time from the next frame's first sample to ``irq``.
 Both counts therefore include the sequencer's turn-around to the next load and slightly overstate the
-figure. The cycles in which the extrinsic port is open while the decoder has not yet offered the first
-extrinsic of a transfer are subtracted. The run prints the worst frame as ``FIGURE frame_cycles``, the
+figure. The cycles in which the extrinsic port is open before the first extrinsic of the transfer that it
+keeps are subtracted, which includes any transfer that it drops. The run prints the worst frame as ``FIGURE frame_cycles``, the
 largest gap as ``FIGURE gap_cycles``, and the idle stretch as ``FIGURE idle_start_ns`` and
 ``FIGURE idle_end_ns``.
 
@@ -212,8 +252,8 @@ the repository root, build with Verilator and pass the plusargs of one run:
      --Mdir build/tb/obj -o pcc_tb rtl/pcc_pkg.sv $(ls rtl/*.sv | grep -v pcc_pkg) tb/models/*.sv tb/pcc_tb.sv
    build/tb/obj/pcc_tb +test=workload +period_ns=1.0395
 
-The Verilator build of the whole block takes about ten minutes on two threads. The eleven runs then take
-about 9 s together.
+The Verilator build of the whole block takes about ten minutes on two threads. The twelve runs then take
+about 15 s together in the sign-off build.
 
 To rebuild ``scaled0`` after a change of the model, run ``python3 tb/gen_cases.py``. It ends with
 ``gen_cases: PASS`` only if the gain estimate is within 10% and \|g\|^2 V_s exceeds P_s in every segment
@@ -225,9 +265,10 @@ For the four-state run, use ``make fourstate``.
 Surviving mutants
 -----------------
 
-The mutation check of ``signoff`` leaves four survivors. Three of them cannot change any port or any state
+The mutation check of ``signoff`` on the RTL before the frame numbers left four survivors, under the
+numbers below (the merged RTL's run is given in `Status`_). Three of them cannot change any port or any state
 that is read, as the arguments below show, and the fourth changes only the length of each gap. Each was
-also run on the mutated build that the check makes (``+signoff_mutant=N``), with the eleven sign-off runs
+also run on the mutated build that the check makes (``+signoff_mutant=N``), with the sign-off runs of that bench
 and with ``+test=stalls`` at seeds 3 to 8, and its logs were compared with the design's. The progress
 lines carry their time to the nanosecond.
 
@@ -300,9 +341,36 @@ lines carry their time to the nanosecond.
        a transfer, R_bb are always at least as long. Across frames it happens: the final solve of edge0
        has a 41-bit r_rr and the first solve of qpsk0 a largest diagonal of 40 bits. With qpsk0 straight
        after edge0 the run fails from frame 1, pass 1, sample 7 on (24 errors).
+   * - 4 (frame-number RTL)
+     - ``rtl/pcc_ingress.sv`` line 259, ``sym_done | sym_final`` stuck at 1
+     - Killed by a better test. The own-symbol frame was marked complete as soon as the numbers matched,
+       which no run showed, because the own symbols always ended long before the samples. The
+       frame_numbers run now pauses the own-symbol source past the end of the samples. On the mutated
+       build the last frame's residuals then differ from the first sample, and without the mutant the run
+       passes.
+
 
 Status
 ------
+
+The bench with frame numbers was run against the RTL that carries them (the frame-number RTL merged at
+commit 973b2c6, the bench at commit afebe63). ``signoff run signoff/pcc.toml --only
+lock,design,bench,coverage,mutants`` passes: all twelve runs of bench in 10.5 s of simulation, coverage
+99.4% of lines and 98.6% of branches, and mutants 29 of 30 and 16 of 20 caught, with the five survivors of
+`Surviving mutants`_. The figures are unchanged at ``bench_frame_cycles`` 89,124 and ``bench_gap_cycles``
+708. Before that RTL existed, the bench was run on the earlier core with the new ports added at its
+boundary and no frame-number logic behind them. There the runs with matching streams passed with the
+same figures, while core_reset failed as the review cases predict: the late transfer of S2 was taken as
+the next frame's transfer 1 (pass 2 residuals wrong, EXT_DROPS 0), and after S1 the frame ran with
+samples of number 10 and own symbols of number 11 (res_frame 10, results wrong, SMP_DROPS 0). The
+reopening of an own-symbol port within 3 edges and the stray first bits were not seen to fail on a bad
+design, since that core has neither rule.
+
+
+All ten runs pass against the RTL under ``signoff run signoff/pcc.toml --only lock,design,bench`` at
+commit d570217, which reports ``bench_frame_cycles`` 89,124 and ``bench_gap_cycles`` 708. An earlier
+failure of the workload and apb runs, in which a frame that followed another started its initial
+estimate on a half-loaded frame memory, was a design fault in the sequencer and is fixed.
 
 With the two new frames, ``signoff run signoff/pcc.toml --only lock,design,bench --out build/signoff/bench``
 at commit 8696bc6 passes with the same figures as before, and the eleven runs take 8.5 s of simulation
