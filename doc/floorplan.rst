@@ -193,7 +193,10 @@ Static IR drop
 
 ``make ir`` solves each rail at the floorplan with the macro powers of the requirements (3 mW per 2048x39,
 4 mW per 256x128, 2 mW per 256x64, 28 mW in all) and no standard-cell power. Each rail is fed at bump
-points on a 50 um pitch, VSS offset from VDD by half a pitch, at the nearest strap node. The limit is 3 %
+points on a 50 um pitch, VSS offset from VDD by half a pitch, at the nearest strap node. Sign-off's IR
+check is fed from ``signoff/power_sources.toml``, which ``make power-sources`` writes from the grid: there
+each bump is a 16 um pad that joins every M9 strap of its rail beneath it, with a feed point every 4 um
+along that strap under the pad, and a pad that covers none of its rail's straps feeds the nearest point. The limit is 3 %
 of 0.63 V per rail. On the first full netlist the drop was 1.39 % on VDD and 1.53 % on VSS (run
 ``floorplan_first``). The figures are estimates: the macro powers are the requirements' estimates, the cells
 draw nothing yet, and sign-off's own IR check on the routed block decides.

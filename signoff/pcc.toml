@@ -76,9 +76,3 @@ reason = "configuration and core-register address, held in the APB domain while 
 scheme = "qualified"
 from = ["u_apb.snap_seq", "u_apb.snap_frames", "u_apb.snap_clamp", "u_apb.snap_busy", "u_apb.snap_done", "u_apb.snap_stream", "u_apb.snap_drop", "u_apb.creg_hold"]
 reason = "status snapshot and core-register read data, held in the core domain while the synchronized snapshot or done toggle loads them into the APB domain"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "presetn", "u_apb.commit_set", "u_apb.commit_seq", "u_apb.creg_index", "u_apb.creg_hold", "u_apb.snap_clamp", "u_apb.snap_seq", "u_apb.snap_frames", "u_apb.snap_done", "u_apb.snap_stream", "u_apb.snap_drop"]
-reason = "in shift mode scan_en holds every scan flop on its scan input and test_mode passes the raw resets around the synchronizers, so no functional crossing is captured"

@@ -57,8 +57,18 @@ set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
 
 # Test
-set scan_in [get_ports {scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
+# Chains 0 to 14 hold clk flops and chain 15 the pclk flops (flow/stitch.tcl), so each chain's ports are
+# budgeted against its own clock.
+set scan_in {}
+set scan_out {}
+for {set i 0} {$i < 15} {incr i} {
+    lappend scan_in "scan_in\[$i\]"
+    lappend scan_out "scan_out\[$i\]"
+}
+set scan_in [get_ports $scan_in]
+set scan_out [get_ports $scan_out]
+set apb_scan_in [get_ports {scan_in[15]}]
+set apb_scan_out [get_ports {scan_out[15]}]
 
 if {!$shift} {
     set_input_delay {*}$outside -min 0 [concat $smp_in $sym_in $ext_in $scan_in]
@@ -73,6 +83,10 @@ if {!$shift} {
     set_input_delay {*}$apb_outside -max 5000 $apb_in
     set_output_delay {*}$apb_outside -min 0 $apb_out
     set_output_delay {*}$apb_outside -max 5000 $apb_out
+    set_input_delay {*}$apb_outside -min 0 $apb_scan_in
+    set_input_delay {*}$apb_outside -max [expr {0.30 * $pclk_period}] $apb_scan_in
+    set_output_delay {*}$apb_outside -min 0 $apb_scan_out
+    set_output_delay {*}$apb_outside -max [expr {0.30 * $pclk_period}] $apb_scan_out
 } else {
     set_input_delay {*}$outside -min 0 [concat $smp_in $sym_in $ext_in $scan_in]
     set_input_delay {*}$outside -max [expr {0.30 * $clk_period}] [concat $smp_in $sym_in $ext_in $scan_in]
@@ -82,6 +96,10 @@ if {!$shift} {
     set_input_delay {*}$apb_outside -max [expr {0.30 * $pclk_period}] $apb_in
     set_output_delay {*}$apb_outside -min 0 $apb_out
     set_output_delay {*}$apb_outside -max [expr {0.30 * $pclk_period}] $apb_out
+    set_input_delay {*}$apb_outside -min 0 $apb_scan_in
+    set_input_delay {*}$apb_outside -max [expr {0.30 * $pclk_period}] $apb_scan_in
+    set_output_delay {*}$apb_outside -min 0 $apb_scan_out
+    set_output_delay {*}$apb_outside -max [expr {0.30 * $pclk_period}] $apb_scan_out
 }
 
 # Asynchronous resets
