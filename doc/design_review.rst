@@ -142,35 +142,35 @@ the three cases stand in ``signoff/pending`` until they are built and their test
        Each port then drops beats until its own first bit, so the sample port takes frame 5 and the
        symbol port frame 6, and every later frame pairs samples with the wrong symbols.
      - serious
-     - Specified, not built. The sources send a 4-bit frame number (``smp_frame``, ``sym_frame``) with each
+     - Fixed. The sources send a 4-bit frame number (``smp_frame``, ``sym_frame``) with each
        frame's first beat. At a load the frame with the older number is dropped, its port opening again if
        it had closed, until both ports hold complete frames with equal numbers. SMP_DROPS and SYM_DROPS
        count the drops, and DROP can raise ``irq``.
-     - planned: bench ``test=core_reset`` with ``rst_n`` alone after all 1,030 own-symbol beats of a frame
-       and before its first sample, then the next frame checked against the model and SMP_DROPS read as 1;
-       a new run ``test=frame_numbers`` with the sources started one to seven frames apart in each
-       direction and numbers wrapping from 15 to 0
+     - bench ``test=core_reset`` (``rst_n`` alone after all 1,030 own-symbol beats of a frame and before
+       its first sample; the next frame matches the model and SMP_DROPS reads 1) and ``test=frame_numbers``
+       (sources seven frames apart in each direction, numbers wrapping from 15 to 0); both pass in the
+       sign-off bench run at commit a64945c
    * - S2
      - After a core reset in pass 2 of frame 5, the decoder, which was not reset, sends frame 5's
        extrinsics with ext_first set, and the block takes them as frame 6's transfer 1.
      - serious
-     - Specified, not built. Every residual carries ``res_frame`` and ``res_pass``, the decoder returns them
+     - Fixed. Every residual carries ``res_frame`` and ``res_pass``, the decoder returns them
        on ``ext_frame`` and ``ext_pass`` with ``ext_first``, and a first beat with another tag is dropped
        with the rest of its transfer. The tag is compared in front of the port register. EXT_DROPS counts
        the drops, and DROP can raise ``irq``.
-     - planned: bench ``test=core_reset`` with ``rst_n`` alone while the decoder works on pass 2, after
-       which the decoder sends that frame's transfer 2; the block must drop it, read EXT_DROPS as 1 and
-       match the model on the next frame; ``test=frame_numbers`` with a transfer of a wrong pass
+     - bench ``test=core_reset`` (``rst_n`` alone while the decoder works on pass 2, whose late transfer
+       is dropped with EXT_DROPS 1 and the next frame matching the model) and ``test=frame_numbers`` (a
+       transfer 1 sent again before transfer 2); both pass in the sign-off bench run at commit a64945c
    * - S3
      - A core reset after 5,000 residuals of a pass leaves the decoder without res_last; its buffer fills
        with the next pass and both sides can wait for each other.
      - serious
-     - Specified, not built. ``res_first`` marks sample 0 of every pass. A decoder that sees it before the
+     - Fixed. ``res_first`` marks sample 0 of every pass. A decoder that sees it before the
        ``res_last`` of the pass in progress discards that pass, and it keeps taking residuals while one of
        its transfers waits at the extrinsic port.
-     - planned: bench ``test=core_reset`` with ``rst_n`` alone after 5,000 residuals of pass 2 and a
-       decoder model that keeps to both rules; the first residual after the reset must carry ``res_first``
-       and the next frame's tag, and the frame must match the model
+     - bench ``test=core_reset`` (``rst_n`` alone after 5,000 residuals of pass 2, with a decoder model
+       that keeps to both rules; the first residual after the reset carries ``res_first`` and the next
+       frame's tag, and the frame matches the model); passes in the sign-off bench run at commit a64945c
    * - S4
      - A reset asserted asynchronously a few picoseconds before a clock edge reaches running synchronous
        logic through D, and a ready output drops inside a source's setup window.

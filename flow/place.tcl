@@ -6,6 +6,17 @@ open_stage $build_dir/stitch.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 set_dont_use [get_lib_cells $flow_dont_use]
+
+# Give every tied pin a tie cell of its own beside it
+# Synthesis maps all constants to one tie cell of each kind (hilomap -singleton), whose nets then reach
+# pins all over the block: the low tie's net had slews up to 10 us at placement. repair_design leaves
+# constant nets alone.
+set tie_separation 0.5
+foreach tie [list $synth_tie_lo $synth_tie_hi] {
+    lassign $tie cell pin
+    repair_tie_fanout -separation $tie_separation [get_lib_pins */$cell/$pin]
+}
+
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
@@ -70,6 +81,7 @@ puts [exec cat $build_dir/place_report.txt]
 # Keep the worst paths at the gate period
 read_constraints func $gate_period
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/place_setup.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $build_dir/place_slew.rpt
 
 # Group the failing endpoints by the units at both ends
 # A unit is the first level of the flat instance name. Registers of the top itself are "top", and a

@@ -62,45 +62,45 @@ module pcc_tb;
   localparam int STRAY_EXTRINSIC = 2000;
 
   // ports
-  logic clk;
-  logic rst_n;
-  logic smp_valid;
+  logic clk = '0;
+  logic rst_n = '0;
+  logic smp_valid = '0;
   logic smp_ready;
-  logic smp_first;
-  logic [23:0] smp_data;
-  logic [3:0] smp_frame;
-  logic sym_valid;
+  logic smp_first = '0;
+  logic [23:0] smp_data = '0;
+  logic [3:0] smp_frame = '0;
+  logic sym_valid = '0;
   logic sym_ready;
-  logic sym_first;
-  logic [15:0] sym_data;
-  logic [3:0] sym_frame;
-  logic ext_valid;
+  logic sym_first = '0;
+  logic [15:0] sym_data = '0;
+  logic [3:0] sym_frame = '0;
+  logic ext_valid = '0;
   logic ext_ready;
-  logic ext_first;
-  logic [47:0] ext_data;
-  logic [3:0] ext_frame;
-  logic [1:0] ext_pass;
+  logic ext_first = '0;
+  logic [47:0] ext_data = '0;
+  logic [3:0] ext_frame = '0;
+  logic [1:0] ext_pass = '0;
   logic res_valid;
-  logic res_ready;
+  logic res_ready = '0;
   logic res_first;
   logic res_last;
   logic [23:0] res_data;
   logic [3:0] res_frame;
   logic [1:0] res_pass;
-  logic pclk;
-  logic presetn;
-  logic apb_psel;
-  logic apb_penable;
-  logic apb_pwrite;
-  logic [11:0] apb_paddr;
-  logic [31:0] apb_pwdata;
+  logic pclk = '0;
+  logic presetn = '0;
+  logic apb_psel = '0;
+  logic apb_penable = '0;
+  logic apb_pwrite = '0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
   logic irq;
-  logic scan_en;
-  logic test_mode;
-  logic [15:0] scan_in;
+  logic scan_en = '0;
+  logic test_mode = '0;
+  logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
   pcc dut (
@@ -150,59 +150,59 @@ module pcc_tb;
   string test_name;
   string case_root;
   string bench_case_root;
-  int unsigned seed;
-  real period_ns;
-  bit setup_done;
-  real watchdog_ns;
+  int unsigned seed = '0;
+  real period_ns = 0.0;
+  bit setup_done = '0;
+  real watchdog_ns = 0.0;
 
   // cases and their expected data
   string case_name [MAX_CASES];
-  int case_count;
-  logic [24:0] smp_mem [MAX_CASES * SAMPLES];
-  logic [16:0] sym_mem [MAX_CASES * SYM_BEATS];
-  logic [48:0] ext_mem [MAX_CASES * 3 * SYMBOLS];
-  logic [23:0] res_mem [MAX_CASES * 3 * SAMPLES];
-  logic [31:0] result_mem [MAX_CASES * RESULT_WORDS];
-  logic [15:0] clamp_mem [MAX_CASES];
-  logic [43:0] cfg_mem [MAX_CASES * CFG_LINES];
-  int cfg_count [MAX_CASES];
+  int case_count = '0;
+  logic [24:0] smp_mem [MAX_CASES * SAMPLES] = '{default: '0};
+  logic [16:0] sym_mem [MAX_CASES * SYM_BEATS] = '{default: '0};
+  logic [48:0] ext_mem [MAX_CASES * 3 * SYMBOLS] = '{default: '0};
+  logic [23:0] res_mem [MAX_CASES * 3 * SAMPLES] = '{default: '0};
+  logic [31:0] result_mem [MAX_CASES * RESULT_WORDS] = '{default: '0};
+  logic [15:0] clamp_mem [MAX_CASES] = '{default: '0};
+  logic [43:0] cfg_mem [MAX_CASES * CFG_LINES] = '{default: '0};
+  int cfg_count [MAX_CASES] = '{default: '0};
 
   // file images with a marker bit above each line
-  logic [27:0] smp_file [SAMPLES];
-  logic [19:0] sym_file [SYM_BEATS];
-  logic [51:0] ext_file [SYMBOLS];
-  logic [27:0] res_file [SAMPLES];
-  logic [35:0] reg_file [RESULT_WORDS + 1];
-  logic [47:0] cfg_file [CFG_LINES];
+  logic [27:0] smp_file [SAMPLES] = '{default: '0};
+  logic [19:0] sym_file [SYM_BEATS] = '{default: '0};
+  logic [51:0] ext_file [SYMBOLS] = '{default: '0};
+  logic [27:0] res_file [SAMPLES] = '{default: '0};
+  logic [35:0] reg_file [RESULT_WORDS + 1] = '{default: '0};
+  logic [47:0] cfg_file [CFG_LINES] = '{default: '0};
 
   // frame numbers that each source sends, and the case that each number carries
-  int smp_numbers [MAX_STREAM];
-  int sym_numbers [MAX_STREAM];
-  int smp_frames;
-  int sym_frames;
-  int number_case [NUMBERS];
+  int smp_numbers [MAX_STREAM] = '{default: '0};
+  int sym_numbers [MAX_STREAM] = '{default: '0};
+  int smp_frames = '0;
+  int sym_frames = '0;
+  int number_case [NUMBERS] = '{default: '0};
 
   // frames that the loads keep, indexed in the order of the loads
-  int kept_frames;
-  int kept_number [MAX_FRAMES];
-  int kept_case [MAX_FRAMES];
-  int kept_smp [MAX_FRAMES];
-  int kept_sym [MAX_FRAMES];
-  int set_case [MAX_FRAMES];
+  int kept_frames = '0;
+  int kept_number [MAX_FRAMES] = '{default: '0};
+  int kept_case [MAX_FRAMES] = '{default: '0};
+  int kept_smp [MAX_FRAMES] = '{default: '0};
+  int kept_sym [MAX_FRAMES] = '{default: '0};
+  int set_case [MAX_FRAMES] = '{default: '0};
 
   // expected STREAM fields and DROP bit
-  int expect_smp_drops;
-  int expect_sym_drops;
-  int expect_ext_drops;
-  int expect_number;
-  bit expect_drop_irq;
+  int expect_smp_drops = '0;
+  int expect_sym_drops = '0;
+  int expect_ext_drops = '0;
+  int expect_number = '0;
+  bit expect_drop_irq = '0;
 
   // results
-  int errors;
-  longint unsigned cycle;
-  int frames_done;
-  int commit_seq;
-  int frame_seq [MAX_FRAMES];
+  int errors = '0;
+  longint unsigned cycle = '0;
+  int frames_done = '0;
+  int commit_seq = '0;
+  int frame_seq [MAX_FRAMES] = '{default: '0};
 
   // ------------------------------------------------------------------
   // messages
@@ -238,9 +238,9 @@ module pcc_tb;
   // ------------------------------------------------------------------
   // random numbers, one xorshift stream per port
 
-  int unsigned rng [8];
-  int stall_pct;
-  int burst [8];
+  int unsigned rng [8] = '{default: '0};
+  int stall_pct = '0;
+  int burst [8] = '{default: '0};
 
   function automatic int unsigned draw(input int stream);
     int unsigned x;
@@ -409,8 +409,8 @@ module pcc_tb;
   // ------------------------------------------------------------------
   // APB master
 
-  bit apb_lock;
-  bit apb_aborted;
+  bit apb_lock = '0;
+  bit apb_aborted = '0;
 
   // Drop the bus as soon as presetn falls, as a master in reset would.
   always @(negedge presetn) begin
@@ -584,11 +584,14 @@ module pcc_tb;
   // ------------------------------------------------------------------
   // resets
 
-  bit reset_watch;
-  int clk_edges_in_reset;
-  int clk_edges_after_reset;
-  int pclk_edges_in_reset;
-  int pclk_edges_after_reset;
+  bit reset_watch = '0;
+  int clk_edges_in_reset = '0;
+  // set once the power-on core reset has been held for the edges in which the outputs must fall;
+  // before that the block's outputs come from flops in any state and are not read
+  bit core_reset_done = '0;
+  int clk_edges_after_reset = '0;
+  int pclk_edges_in_reset = '0;
+  int pclk_edges_after_reset = '0;
 
   task automatic pulse_core_reset(input real length_ns);
     rst_n = 1'b0;
@@ -652,7 +655,7 @@ module pcc_tb;
   // ------------------------------------------------------------------
   // unknown outputs (four-state simulators only)
 
-  bit x_watch;
+  bit x_watch = '0;
 
   always @(posedge clk) begin
     if (x_watch) begin
@@ -677,19 +680,19 @@ module pcc_tb;
   // A load pairs the two streams from the next first beat of each: while the numbers differ, the frame
   // with the older number is dropped. Each drop is counted once the first beats of both frames compared
   // have moved, which is when the block can first see it.
-  bit loading;
-  int load_frame;
-  int drop_smp_at [MAX_DROPS];
-  int drop_sym_at [MAX_DROPS];
-  bit drop_samples [MAX_DROPS];
-  int drops_planned;
-  int drops_seen;
-  bit unpaired_noted;
+  bit loading = '0;
+  int load_frame = '0;
+  int drop_smp_at [MAX_DROPS] = '{default: '0};
+  int drop_sym_at [MAX_DROPS] = '{default: '0};
+  bit drop_samples [MAX_DROPS] = '{default: '0};
+  int drops_planned = '0;
+  int drops_seen = '0;
+  bit unpaired_noted = '0;
 
-  int smp_index;
-  int smp_beat;
-  int sym_index;
-  int sym_beat;
+  int smp_index = '0;
+  int smp_beat = '0;
+  int sym_index = '0;
+  int sym_beat = '0;
 
   // With plan set, the drops are recorded for count_drops.
   function automatic bit pair_streams(input bit plan, output int smp_at, output int sym_at);
@@ -770,15 +773,15 @@ module pcc_tb;
   // ------------------------------------------------------------------
   // sample and own-symbol sources
 
-  bit smp_hold;
-  bit stray_first;
-  int sym_pause_beat;
-  int sym_pause_cycles;
-  longint unsigned sym_pause_end;
-  int smp_accepted;
-  int sym_accepted;
-  int port_errors;
-  longint unsigned first_sample_cycle [MAX_FRAMES];
+  bit smp_hold = '0;
+  bit stray_first = '0;
+  int sym_pause_beat = '0;
+  int sym_pause_cycles = '0;
+  longint unsigned sym_pause_end = '0;
+  int smp_accepted = '0;
+  int sym_accepted = '0;
+  int port_errors = '0;
+  longint unsigned first_sample_cycle [MAX_FRAMES] = '{default: '0};
 
   function automatic bit kept_smp_frame(input int index);
     return loading && load_frame >= 0 && index == kept_smp[load_frame];
@@ -816,11 +819,11 @@ module pcc_tb;
   always @(posedge clk) begin
     bit smp_taken;
     bit sym_taken;
-    smp_taken = smp_valid && smp_ready;
-    sym_taken = sym_valid && sym_ready;
+    smp_taken = smp_valid && smp_ready && core_reset_done;
+    sym_taken = sym_valid && sym_ready && core_reset_done;
 
     // a load starts when an input port opens
-    if (!loading && (smp_ready || sym_ready)) begin
+    if (!loading && core_reset_done && (smp_ready || sym_ready)) begin
       if (sink_frame < kept_frames) begin
         fail($sformatf("an input port opened while frame %0d is in progress", sink_frame));
         loading = 1'b1;
@@ -903,15 +906,15 @@ module pcc_tb;
   // tagged with that frame's number and pass, and then takes 4,096.
   typedef enum int {PORT_CLOSED, PORT_LOOKING, PORT_FILLING} port_state_t;
 
-  port_state_t xport_state;
-  int xport_frame;
-  int xport_number;
-  int xport_pass;
-  int xport_beats;
-  int ext_accepted;
-  int ext_moved;
-  longint unsigned wait_cycles [MAX_FRAMES];
-  longint unsigned last_ext_cycle [MAX_FRAMES][3];
+  port_state_t xport_state = PORT_CLOSED;
+  int xport_frame = '0;
+  int xport_number = '0;
+  int xport_pass = '0;
+  int xport_beats = '0;
+  int ext_accepted = '0;
+  int ext_moved = '0;
+  longint unsigned wait_cycles [MAX_FRAMES] = '{default: '0};
+  longint unsigned last_ext_cycle [MAX_FRAMES][3] = '{default: '{default: '0}};
 
   task automatic take_extrinsic(input bit keep);
     ext_moved++;
@@ -946,22 +949,22 @@ module pcc_tb;
   // The decoder answers each complete pass with a transfer tagged by the pass's res_frame and res_pass.
   // It discards a pass that res_first cuts short, and it takes residuals whatever waits at its
   // extrinsic port.
-  int decoder_wait;
-  bit decoder_random_wait;
-  bit decoder_wrong_pass;
-  int queue_number [16];
-  int queue_pass [16];
-  longint unsigned queue_release [16];
-  int queue_head;
-  int queue_tail;
-  int dec_count;
-  int dec_number;
-  int dec_pass;
-  int dec_discards;
-  bit xfer_active;
-  int xfer_number;
-  int xfer_pass;
-  int xfer_beat;
+  int decoder_wait = '0;
+  bit decoder_random_wait = '0;
+  bit decoder_wrong_pass = '0;
+  int queue_number [16] = '{default: '0};
+  int queue_pass [16] = '{default: '0};
+  longint unsigned queue_release [16] = '{default: '0};
+  int queue_head = '0;
+  int queue_tail = '0;
+  int dec_count = '0;
+  int dec_number = '0;
+  int dec_pass = '0;
+  int dec_discards = '0;
+  bit xfer_active = '0;
+  int xfer_number = '0;
+  int xfer_pass = '0;
+  int xfer_beat = '0;
 
   task automatic queue_transfer(input int number, input int pass);
     int delay;
@@ -1005,7 +1008,7 @@ module pcc_tb;
   always @(posedge clk) begin
     bit taken;
     bit keep;
-    taken = ext_valid && ext_ready;
+    taken = ext_valid && ext_ready && core_reset_done;
     keep = taken && xport_state == PORT_LOOKING && ext_first && ext_frame == 4'(xport_number)
            && ext_pass == 2'(xport_pass);
 
@@ -1051,17 +1054,16 @@ module pcc_tb;
   // ------------------------------------------------------------------
   // residual sink and checker
 
-  int sink_frame;
-  int sink_pass;
-  int sink_n;
-  int mismatches;
-  int tag_errors;
-  int residuals;
-  bit first_valid_seen;
-  bit core_reset_done;
-  int gap_max;
-  bit hold_pending;
-  logic [31:0] hold_word;
+  int sink_frame = '0;
+  int sink_pass = '0;
+  int sink_n = '0;
+  int mismatches = '0;
+  int tag_errors = '0;
+  int residuals = '0;
+  bit first_valid_seen = '0;
+  int gap_max = '0;
+  bit hold_pending = '0;
+  logic [31:0] hold_word = '0;
 
   function automatic logic [31:0] residual_word();
     return {res_first, res_last, res_frame, res_pass, res_data};
@@ -1184,9 +1186,9 @@ module pcc_tb;
 
   // The frame's end is taken from the FRAME_DONE interrupt, seen on irq at clk edges. Its latency
   // through the status crossing is measured against the next frame's first sample (see frame_figures).
-  int irq_rises;
-  longint unsigned irq_rise_cycle;
-  logic irq_last;
+  int irq_rises = '0;
+  longint unsigned irq_rise_cycle = '0;
+  logic irq_last = '0;
 
   always @(posedge clk) begin
     if (irq === 1'b1 && irq_last !== 1'b1) begin
@@ -1196,7 +1198,7 @@ module pcc_tb;
     irq_last = irq;
   end
 
-  longint unsigned done_cycle [MAX_FRAMES];
+  longint unsigned done_cycle [MAX_FRAMES] = '{default: '0};
 
   // Wait for FRAME_DONE, clear it, and check the status and the core-side results of frame f.
   task automatic frame_done(input int f);
@@ -1748,8 +1750,8 @@ module pcc_tb;
   endtask
 
   // Resets at their minimum length in each cycle of a core-side read.
-  logic [11:0] probe_addr [4];
-  logic [31:0] probe_value [4];
+  logic [11:0] probe_addr [4] = '{default: '0};
+  logic [31:0] probe_value [4] = '{default: '0};
 
   // Read a probe register with a reset pulse starting offset clk cycles into the access.
   task automatic read_under_reset(input int probe, input int offset, input bit core,
