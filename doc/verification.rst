@@ -4,10 +4,10 @@ Verification
 The block is verified at its ports by one self-checking testbench, ``tb/pcc_tb.sv``, written from
 :doc:`interface` and this specification and not from the RTL. It instantiates ``pcc`` once as ``dut``,
 drives it only through its ports and never looks inside it. Expected data come from the bit-exact
-reference model in ``model/``, which writes one folder per frame under ``tests/cases/``. The case
-``scaled0`` needs extrinsics that the model's own generator does not make, so ``tb/gen_cases.py`` builds it
-with the same model into ``tb/cases/`` and checks that it has the property it was made for. The SRAM macros
-are simulated with the project's behavioural models in ``tb/models/``.
+reference model in ``model/``, which writes one folder per frame under ``tests/cases/``. The cases
+``scaled0`` and ``diag0`` need extrinsics (and, for diag0, remote symbols) that the model's own generator
+does not make, so ``tb/gen_cases.py`` builds them with the same model into ``tb/cases/`` and checks that
+each has the property it was made for. The SRAM macros are simulated with the project's behavioural models in ``tb/models/``.
 
 Testbench
 ---------
@@ -181,9 +181,11 @@ the case folders and the frame numbers that the sources send them as.
        straight after it, whose first solve must not depend on the frame before
      - R1
    * - ``+test=zseg``
-     - zseg0, scaled0 as 13, 14
+     - zseg0, scaled0, diag0 as 13, 14, 15
      - a segment of zero power, CLAMP and CLAMPED checked, then scaled0, whose decoder scales its
-       extrinsics by 0.4, so that \|g\|^2 V_s sets every weight of passes 2 and 3
+       extrinsics by 0.4, so that \|g\|^2 V_s sets every weight of passes 2 and 3, then diag0, whose
+       remote carrier sends only the two QPSK symbols +-(1 + j) and whose decoder gives every bit the
+       same magnitude (24, 1.5 nats), so that b_i equals b_q at every sample of every transfer
      - R11
    * - ``+test=test_mode``
      - qpsk0, psk8_0 as 10, 11
@@ -255,10 +257,13 @@ the repository root, build with Verilator and pass the plusargs of one run:
 The Verilator build of the whole block takes about ten minutes on two threads. The twelve runs then take
 about 15 s together in the sign-off build.
 
-To rebuild ``scaled0`` after a change of the model, run ``python3 tb/gen_cases.py``. It ends with
-``gen_cases: PASS`` only if the gain estimate is within 10% and \|g\|^2 V_s exceeds P_s in every segment
-of passes 2 and 3. With the extrinsics left unscaled (scale 1.0) it ends in ``gen_cases: FAIL (2)``,
-because P_s then sets the weights of 11 segments in pass 2 and 12 in pass 3.
+To rebuild ``scaled0`` and ``diag0`` after a change of the model, run ``python3 tb/gen_cases.py``. It
+ends with ``gen_cases: PASS`` only if, for scaled0, the gain estimate is within 10% and \|g\|^2 V_s
+exceeds P_s in every segment of passes 2 and 3, and, for diag0, b_i equals b_q at every sample of the
+three transfers. diag0 takes the own carrier and noise of the model's generator (seed 7, no remote
+carrier) and adds the remote carrier itself, with labels 0 and 3 drawn at random. With the extrinsics of
+scaled0 left unscaled (scale 1.0) it ends in ``gen_cases: FAIL (2)``, because P_s then sets the weights of
+11 segments in pass 2 and 12 in pass 3.
 
 For the four-state run, use ``make fourstate``.
 
@@ -348,6 +353,50 @@ lines carry their time to the nanosecond.
        frame_numbers run now pauses the own-symbol source past the end of the samples. On the mutated
        build the last frame's residuals then differ from the first sample, and without the mutant the run
        passes.
+   * - 4 (commit a64945c)
+     - ``rtl/pcc_carry_save.sv`` line 55, bit 9 of ``x`` inverted in the ``x & z`` term of level 4,
+       group 0, in the imaginary tree (``g_tree[1]``) of complex lane 13 of the accumulators
+     - Killed by a better test. Not equivalent: the term forms bit 10 of the level's carry row, which
+       becomes x ? y : z of bit 9 of the three rows instead of their majority, so the lane's product is
+       2^10 too large where those bits are 0, 0, 1 and 2^10 too small where they are 1, 0, 1. The three
+       rows come from all 13 partial products of r_i (b_i - b_q) and the lowest two of b_i (r_i - r_q)
+       (``pcc_accum_lane.sv`` lines 51 to 91). Lane 13 holds no INIT sum, so both its INIT
+       operands are the zero source, and in a transfer it forms b_i r_q - b_q r_i of the odd samples for
+       entry (L, L+1) (``pcc_accum.sv`` lines 423, 424 and 541). With the extrinsics of the bench's cases
+       the errors fall on about 1,300 of the 4,096 odd samples of a transfer with either sign and net to
+       at most about 30 times 2^10 in a segment (counted for qpsk0 and scaled0). The normalization of the
+       solve and the 14 fraction bits of the results do not resolve that: a copy of the model with the
+       mutated product (not kept in the repository) gave every residual and result of qpsk0, psk8_0,
+       qpsk1 and edge0 unchanged. Where b_i equals b_q, the 13 partial products of r_i (b_i - b_q) are
+       constant, and for every value of b_i = b_q tried each error was +2^10. The new case diag0
+       (`Runs`_, ``+test=zseg``) has b_i = b_q at every sample, and its errors fall on 1,344 of the 4,096
+       odd samples of each transfer. In that model copy diag0's final gain moves from (656, 1058) to
+       (656, 1059), and 689 residuals of pass 2 and 927 of pass 3 change. With the mutation applied by hand
+       to a copy of the RTL (the term changed in lane 13's imaginary tree only) and the bench built with
+       Verilator, ``+test=zseg`` fails from frame 2, pass 2, sample 6 on: 1,616 residual mismatches and
+       14 of the 15 result words of frame 2 wrong (GAIN_Q 1,059 for 1,058), while frames 0 and 1 pass. On the
+       unmutated RTL all twelve runs pass, in 12.8 s of simulation together. The sign-off mutation check
+       was not rerun with the new case.
+   * - 9 (commit a64945c)
+     - ``rtl/pcc_slice_add.sv`` line 56, ``left[0]`` stuck at 0 in the low slice of
+       ``u_replica.u_gain_add``
+     - Open: not equivalent, and no test yet. On the second half of a sample the adder forms the Q part
+       of g b as b_i (g_i + g_q) + g_i (b_q - b_i) = g_i b_q + g_q b_i (``pcc_replica.sv`` lines 215 to
+       226, 467 and 485), and only bits 30 to 14 are kept (line 487). The mutant subtracts bit 0 of
+       b_i (g_i + g_q), so it changes a kept bit only where b_i (g_i + g_q) is odd and
+       g_i b_q + g_q b_i is a multiple of 2^14. There the Q part of the noise sample (line 525) is one
+       larger and the segment power P_s changes by 2 e_q + 1, which can move that segment's weight when
+       P_s sets it. Both conditions together need b_i odd, g_i odd, g_q even and
+       b_q = -g_q b_i / g_i modulo 2^14, because an odd g_q with an even g_i makes
+       g_i b_q + g_q b_i odd. In pass 1 b is zero (``pcc_seq.sv`` line 357). The gains that passes 2 and
+       3 use, as the model's generators print them, all have g_i even or g_q odd: qpsk0 (300, 1055) and
+       (402, 1451), psk8_0 (-693, 755) and (-980, 1103), qpsk1 (-894, -152) and (-1232, -198), edge0
+       (-219, -495) and (-295, -693), zseg0 (418, -612) and (642, -975), scaled0 (1830, 29) and
+       (1930, 34), diag0 (656, 1058) twice. So no run of the bench can show this mutant. Even with a gain
+       of that parity, about one sample in 2^15 meets the condition, and a change of 2 e_q + 1 in one
+       segment's power was not shown to reach a port. A test needs a frame whose pass-2 or pass-3 gain has
+       g_i odd and g_q even, with many samples of one segment on that lattice, from extrinsics chosen for
+       a gain that itself depends on them. None was built.
 
 
 Status

@@ -23,6 +23,14 @@ CASES = {
                     reliability=(12.0, 16.0, 20.0), scale=0.4),
 }
 
+# A remote carrier that sends only the two QPSK symbols on the diagonal, +-(1 + j), answered by a decoder
+# that gives every bit of every transfer the same magnitude (a hard decision), makes b_i equal b_q at
+# every sample, so that the operand difference b_i - b_q of the b-r lanes is zero throughout.
+HARD_CASES = {
+    "diag0": dict(signal=dict(mod=0, seed=7, own_rms=500.0, remote_gain=0.12, noise_rms=12.0),
+                  labels=(0, 3), level=24),
+}
+
 
 def remote_labels(signal, frame):
     """Repeat the model's draws of the own symbols and the remote labels."""
@@ -91,10 +99,61 @@ def build(name, signal, reliability, scale):
     return frame, failures
 
 
+def remote_wave(cfg, remote):
+    """Remote waveform at two samples per symbol, as the model's generator forms it."""
+    hb = np.array(cfg["hb"], dtype=float) / 2048.0
+    padded = np.concatenate([np.zeros(3), remote, np.zeros(4)])
+    wave = np.zeros(8192, dtype=complex)
+    wave[0::2] = remote
+    for j in range(4096):
+        wave[2 * j + 1] = sum(hb[i] * (padded[3 + j - i] + padded[3 + j + 1 + i]) for i in range(4))
+    return wave
+
+
+def build_hard(name, signal, labels, level):
+    """Build one frame whose remote symbols come from labels and whose extrinsics are hard decisions."""
+    # own carrier and noise from the model's generator, with the remote carrier added here
+    frame = gen.make_frame(name, **dict(signal, remote_gain=0.0))
+    cfg = frame["cfg"]
+    seed = signal["seed"]
+    remote_labels = np.random.default_rng(seed + 200).choice(labels, size=4096)
+    table = gen.symbol_table(signal["mod"])
+    wave = remote_wave(cfg, np.array([table[x] for x in remote_labels]))
+    g_true = signal["remote_gain"] * np.exp(1j * (0.3 + seed))
+    r_i, r_q = frame["r"]
+    rx = r_i + 1j * r_q + g_true * 2048.0 * wave
+    r_i = np.clip(np.round(rx.real), -2048, 2047).astype(np.int64)
+    r_q = np.clip(np.round(rx.imag), -2048, 2047).astype(np.int64)
+    bits = 3 if signal["mod"] else 2
+    llr = np.zeros((4096, 3), dtype=np.int64)
+    for b in range(bits):
+        llr[:, b] = np.where((remote_labels >> b) & 1, -level, level)
+    frame["r"] = (r_i, r_q)
+    frame["llrs"] = [llr.copy() for _ in range(3)]
+    frame["g_true"] = g_true
+    frame["result"] = pcc_model.run_frame(cfg, r_i, r_q, frame["syms"], frame["llrs"], TAPS,
+                                          log=lambda m: print(f"{name}: {m}"))
+
+    # check that b_i equals b_q at every sample of every transfer
+    failures = 0
+    for p, transfer in enumerate(frame["llrs"]):
+        m_i, m_q, v = softmap.moments(cfg["mod"], transfer)
+        b_i, b_q, _ = softmap.waveform(cfg, m_i, m_q, v)
+        unequal = int(np.count_nonzero(b_i != b_q))
+        peak = int(np.abs(b_i).max())
+        print(f"{name}: transfer {p + 1}, b_i differs from b_q at {unequal} samples, |b_i| up to {peak}")
+        if unequal:
+            print(f"{name}: FAIL transfer {p + 1}, b_i differs from b_q")
+            failures += 1
+    g_i, g_q = frame["result"]["solves"][-1][2:4]
+    print(f"{name}: final g = ({g_i}, {g_q})")
+    return frame, failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(HARD_CASES))
     args = parser.parse_args()
 
     # mark the files with this generator
@@ -103,7 +162,10 @@ def main():
     failures = 0
     for name in args.cases:
         print(f"{name}: building frame")
-        frame, failed = build(name, **CASES[name])
+        if name in HARD_CASES:
+            frame, failed = build_hard(name, **HARD_CASES[name])
+        else:
+            frame, failed = build(name, **CASES[name])
         failures += failed
         gen.write_case(os.path.join(args.out, name), frame)
         print(f"{name}: written, clamp {frame['result']['clamp']:04x}")

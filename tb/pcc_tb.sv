@@ -2203,9 +2203,10 @@ module pcc_tb;
     end else if (test_name == "zseg") begin
       load_case(0, case_root, "zseg0");
       load_case(1, bench_case_root, "scaled0");
+      load_case(2, bench_case_root, "diag0");
       first = 13;
-      send_frames(1'b1, 1'b1, first, 2);
-      frames = 2;
+      send_frames(1'b1, 1'b1, first, 3);
+      frames = 3;
     end else begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
