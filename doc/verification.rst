@@ -7,7 +7,8 @@ drives it only through its ports and never looks inside it. Expected data come f
 reference model in ``model/``, which writes one folder per frame under ``tests/cases/``. The cases
 ``scaled0`` and ``diag0`` need extrinsics (and, for diag0, remote symbols) that the model's own generator
 does not make, so ``tb/gen_cases.py`` builds them with the same model into ``tb/cases/`` and checks that
-each has the property it was made for. The SRAM macros are simulated with the project's behavioural models in ``tb/models/``.
+each has the property it was made for. The SRAM macros are simulated with the project's behavioural
+models in ``tb/models/``.
 
 Testbench
 ---------
