@@ -802,6 +802,14 @@ A first edge that falls inside the synchronizer's capture window can add one
 edge to each figure. The core reset is seen in the ``pclk`` domain 2 ``pclk``
 edges after ``rst_n`` falls.
 
+The ``clk`` synchronizers run on the always-on branch, behind two clock gates
+whose enables are tied high. At power-on the gates' latches start in any state
+and take their enable in the first low phase of their clock, so up to two
+further edges pass before the figures of the table start to count (in the
+bench and in gate-level simulation each latch can hold back one edge, since a
+simulated latch takes its enable only when its clock next changes while low).
+No output of the block is defined before then.
+
 Each reset must be held low for at least 4 ``pclk`` cycles (40 ns), with both
 clocks running. The figure comes from the slower domain. The ``pclk`` side of
 a crossing can take up to 4 ``pclk`` edges to clear its flops (up to 3 edges

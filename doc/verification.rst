@@ -278,6 +278,11 @@ also run on the mutated build that the check makes (``+signoff_mutant=N``), with
 and with ``+test=stalls`` at seeds 3 to 8, and its logs were compared with the design's. The progress
 lines carry their time to the nanosecond.
 
+On the RTL with frame numbers (commit a64945c) the check leaves survivors 1, 4, 9, 97 and 110. Number 1 is
+the same mutant as before, 97 is 95 and 110 is 108 of the table, under the numbers that the new RTL gives
+them; 4 and 9 are new and have rows of their own below. The ingress code of survivor 6 was rewritten with
+the port registers and is no longer drawn.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 30 62

@@ -44,6 +44,10 @@ module pcc_tb;
   localparam real RESET_MIN_NS = 40.0;
   localparam int READY_DROP_EDGES = 4;
   localparam int READY_HOLD_EDGES = 4;
+  // At power-on the latches of the two always-on clock gates in front of the reset synchronizers start in
+  // any state, and a simulated latch takes its enable only when its clock next changes while low, so each
+  // gate can hold back one edge (interface, Resets).
+  localparam int POWER_ON_GATE_EDGES = 2;
   localparam int REOPEN_EDGES = 3;
   localparam int CFG_WAITS = 0;
   localparam int CORE_WAITS_MAX = 16;
@@ -1118,7 +1122,7 @@ module pcc_tb;
     bit taken;
     int gap;
     // Take no residual before the power-on reset has acted, since the flops start in any state.
-    if (rst_n === 1'b0 && clk_edges_in_reset + 1 >= READY_DROP_EDGES) core_reset_done = 1'b1;
+    if (rst_n === 1'b0 && clk_edges_in_reset + 1 >= READY_DROP_EDGES + POWER_ON_GATE_EDGES) core_reset_done = 1'b1;
     taken = res_valid && res_ready && core_reset_done;
 
     // check that a stalled residual is held
