@@ -408,6 +408,15 @@ the port registers and is no longer drawn.
 Status
 ------
 
+At commit d54b724 (the frame-number RTL with the scaled0, qpsk0 and diag0 phases and the bench
+that starts every variable at a known value), ``signoff run signoff/pcc.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/tb2`` passes: all twelve runs in 23.7 s of
+simulation together, ``bench_frame_cycles`` 89,124, ``bench_gap_cycles`` 708, coverage 99.4% of lines and
+98.6% of branches, and mutants 93.3% and 90.0% caught, with survivors 1, 9, 97 and 110 (`Surviving
+mutants`_; diag0 catches 4).
+
+The runs below are older.
+
 The bench with frame numbers was run against the RTL that carries them (the frame-number RTL merged at
 commit 973b2c6, the bench at commit afebe63). ``signoff run signoff/pcc.toml --only
 lock,design,bench,coverage,mutants`` passes: all twelve runs of bench in 10.5 s of simulation, coverage

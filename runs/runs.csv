@@ -37,3 +37,4 @@ gatesim_r1,gatesim (bench of 909f371),1.0395,,,,,,,,synthesized 33 of 44 runs pa
 ports_r1,synth (units alone),1.0,,,,,,,,pcc_ingress and pcc_res_fifo alone at SS; input pins at most 3 cell levels (res_ready 4) with 320.4 ps worst slack; 6 levels and 48.8 ps before
 synth_frames,synth,,,,,,,,212652,make synth at f51bee7 with the frame numbers and port registers; 27911 flops; 212546 cells and 27680 flops at 934b270
 place_r6,place,1.0,9.7,0.0,,,,31822.0,227905,frame-number RTL (a64945c) with chain-15 scan ports on pclk; R12 met; base period +49.2 ps
+cts_r4,cts,1.0,9.9,0.0,1.9,,,,,frame-number RTL with a tie cell per tied pin (c6ba9fa); base period +49.4 ps; 7016 hold buffers
