@@ -4,7 +4,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 UNITS = regen softmap accum replica solver infra
 
-.PHONY: model cases-check unit fourstate bench-ci early-ci floorplan-ci picture picture-routed own-checks power-sources power-sources-check outline signoff ci
+.PHONY: model cases-check unit fourstate random-start bench-ci early-ci floorplan-ci picture picture-routed own-checks power-sources power-sources-check outline signoff ci
 
 # Run the model self-tests
 model:
@@ -34,6 +34,10 @@ unit:
 # Check that no control output is unknown after reset
 fourstate:
 	bash tests/fourstate/run.sh
+
+# Run every bench run on the RTL from random starts (about 30 minutes to build)
+random-start:
+	bash scripts/random_start/run.sh
 
 # Run the bench, coverage and mutants through sign-off
 bench-ci:
