@@ -31,8 +31,9 @@ All three were in the bench. The RTL was not changed.
 Result
 ------
 
-With the bench of commit d54b724: ``random_start: PASS (48 runs)``. Before the third fix, 12 of the 48 runs
-failed (every run from seed 1); before the first two, 24 of 36 (the all-ones start was not run then).
+With the bench of commit d54b724: ``random_start: PASS (48 runs)``. With the bench of c6ba9fa, 12 of the 48
+runs failed (every run from seed 1). With the bench of a64945c only the workload run was tried, and it
+failed from each of seeds 1, 2 and 3.
 With ``EXTRA_PLUSARGS=+cases=/nonexistent`` the script ends in ``random_start: FAIL (48 of 48 runs)``.
 
 Sign-off's gate-level check itself has not been run again: it needs the final netlist of a database

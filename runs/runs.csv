@@ -39,4 +39,4 @@ synth_frames,synth,,,,,,,,212652,make synth at f51bee7 with the frame numbers an
 place_r6,place,1.0,9.7,0.0,,,,31822.0,227905,frame-number RTL (a64945c) with chain-15 scan ports on pclk; R12 met; base period +49.2 ps
 cts_r4,cts,1.0,9.9,0.0,1.9,,,,,frame-number RTL with a tie cell per tied pin (c6ba9fa); base period +49.4 ps; 7016 hold buffers
 grt_r3,grt,1.0395,28.4,0.0,1.5,0,,,,no overflow; 1741613 um; at 1.0 ns -11.1 ps (TNS -23.5); 407 hold buffers
-random_start_r1,bench (RTL from random starts),1.0395,,,,,,,,48 of 48 runs pass at d54b724 after three bench fixes; before them 12 of 48 and 24 of 36 failed
+random_start_r1,bench (RTL from random starts),1.0395,,,,,,,,48 of 48 runs pass at d54b724 after three bench fixes; 12 of 48 failed at c6ba9fa and the workload from seeds 1 to 3 at a64945c
