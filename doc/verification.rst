@@ -202,7 +202,7 @@ the case folders and the frame numbers that the sources send them as.
 Other checks
 ------------
 
-Three short checks of the project's own stand beside the bench.
+Four checks of the project's own stand beside the bench.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +220,12 @@ Three short checks of the project's own stand beside the bench.
        through all 16 chains in shift mode. Each ``scan_out`` must give the input after the chain's traced
        length, inverted for an odd number of inversions, and the trace must agree with the stitch report.
        A swapped or cut link fails it.
+   * - ``make random-start``
+     - Verilator with every variable, memory and flop of the RTL and the bench started at random
+       (``--x-initial unique``): each bench run of ``design.json`` from seeds 1 to 3 and from all ones, as
+       sign-off's gate-level runs start the netlists. Every run must end in ``BENCH PASS``. With
+       ``EXTRA_PLUSARGS=+cases=/nonexistent`` every run fails, and so does the script (run
+       ``random_start_r1``).
    * - ``make floorplan-ci``
      - besides the floorplan targets, traces each chain from ``scan_in[i]`` to ``scan_out[i]``, one
        domain each, every scan flop on a chain, chains of a domain within one flop of each other

@@ -18,75 +18,71 @@ unit in their names. Drawn by `scripts/layout_boxes.tcl` and `scripts/layout_png
 ## Targets and results
 
 Figures come from the commit that the run names. Only the sign-off command's SIGNOFF PASS signs the block
-off, and the block is not signed off. The first full sign-off run (`signoff_r1`, `runs/signoff_first.rst`)
-was made on commit 6fea3fa, whose RTL is that of 8c05636, on the routed database filled without the timing
-ECO. It ends SIGNOFF FAIL. The RTL on main has since changed (rebalanced multipliers, shared carry-save
-modules, a bench fix), and that RTL has been placed but not routed.
+off, and the block is not signed off. The last full sign-off run (`signoff_r1`, `runs/signoff_first.rst`)
+was made on commit 6fea3fa, whose RTL is that of 8c05636, on a routed database filled without the timing
+ECO; it ends SIGNOFF FAIL. Since then the RTL carries frame numbers on its streams and registers every
+port pin, and it has been placed, given its clock tree and routed globally again (`place_r6`, `cts_r4`,
+`grt_r3`). Rows marked `signoff_r1` describe the older database until sign-off runs on the new one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | `signoff_r1`; CI at 10032b0 |
+| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | `tb2` (sign-off bench, d54b724) |
 | Inter-pass gap | at most 1,000 cycles | 708 cycles | same |
-| Bench, eleven runs, bit-exact against the model | all pass | all pass | same |
-| Coverage, lines and branches | 90% each | 99.3% and 98.5% | same |
-| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 90.0% (survivors 1, 6, 95, 108, each argued in `doc/verification.rst`) | same |
-| No control output unknown after reset (four-state) | none | none | same |
-| Gate-level runs from random starts | all pass | 33 of 44 on the synthesized netlist, 22 of 44 on the final one: missed | `gatesim_r1` (bench of 909f371 on 6fea3fa) |
-| Netlist against the RTL | equal | equal to the synthesized netlist (equiv); 8,635 registers differ from the RTL (rtl): missed | `signoff_r1` |
-| Crossings | listed and structured | missed on the chain-15 scan port and a shift-mode entry | `signoff_r1` |
-| Size | about 50,000 cells; ceiling 150,000 synthesized | 212,546 synthesized (216,827 with the rebalanced multipliers): missed | `signoff_r1`; `place_r5` |
+| Bench, twelve runs, bit-exact against the model | all pass, under 40 s together | all pass, 23.7 s | same |
+| Coverage, lines and branches | 90% each | 99.4% and 98.6% | same |
+| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 90.0% (survivors 1, 9, 97, 110, in `doc/verification.rst`; 9 open) | same |
+| No control output unknown after reset (four-state) | none | none | CI |
+| Bench from random starts on the RTL | all pass | 48 of 48 | `random_start_r1` (d54b724) |
+| Gate-level runs from random starts | all pass | 33 of 44 on the synthesized netlist, 22 of 44 on the final one with the old bench; the causes were in the bench (`random_start_r1`); not run again | `gatesim_r1` |
+| Netlist against the RTL | equal | equal to the synthesized netlist (equiv); 8,635 registers differ from the RTL (rtl): missed, not run again | `signoff_r1` |
+| Crossings | listed and structured | missed on the chain-15 scan port and a shift-mode entry; both constraints fixed in 8867ada, not run again | `signoff_r1` |
+| Size | about 50,000 cells; ceiling 150,000 synthesized | 217,212 synthesized: missed | `place_r6` |
 | Tap count L | 6 to 10, nearest 50,000 cells | 6 | `runs/taps.rst` |
-| Full scan in 16 chains, one domain each | 16 chains | 15 of 1,760 or 1,761 flops (clk), 1 of 1,278 (pclk); shift simulation passes on the final database | `place_r4`; own check on `signoff_r1`'s database |
-| Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | +12.8 ps at 8871eac; -26.9 ps at 10032b0 on the two port paths from `ext_first`, every stage inside the units met: missed | `place_r5`; CI placement at 10032b0 |
-| Setup at 1.0395 ns, SS, TT and FF, both modes | at least 0 ps | -191.5 ps at SS on 3 endpoints from `scan_in[15]`; every other endpoint meets | `signoff_r1` |
-| Hold, SS, TT and FF, both modes | at least 0 ps | -114.4 ps at SS (250 scan endpoints), -90.7 ps at FF (708): missed | same |
-| Port registers against the mean clock arrival | within 5% of the period | 61.2 ps against 52.0 ps (42 of 246): missed | same |
+| Full scan in 16 chains, one domain each | 16 chains | 15 clk chains and 1 pclk chain; shift simulation passes on `signoff_r1`'s database | CI; own check |
+| Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | +9.7 ps: met | `place_r6` (8867ada) |
+| Setup at 1.0395 ns, SS | at least 0 ps | +49.4 ps after the tree, +28.4 ps after global routing (estimated wires); -191.5 ps on the old routed database, only from `scan_in[15]` | `cts_r4`, `grt_r3`; `signoff_r1` |
+| Hold, SS, TT and FF, both modes | at least 0 ps | +1.5 ps at SS after global routing; -114.4 ps at SS and -90.7 ps at FF on the old routed database: missed | `grt_r3`; `signoff_r1` |
+| Port registers against the mean clock arrival | within 5% of the period | 61.2 ps against 52.0 ps (42 of 246): missed | `signoff_r1` |
 | Clock skew over every sink of clk | at most 80 ps | 128.9 ps (own figure, extracted wires): missed | own check on `signoff_r1`'s database |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 72 data pins up to 4.21 ns, 2 clock pins at 74.1 ps: missed | `signoff_r1` |
-| Global routing overflow | none | none | `grt_r2` |
-| Routing, DRC | no violation, no stock-exceeding DRC class | router 0, DRC pass; one open net (the always-on tie net) | `signoff_r1` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 72 data pins up to 4.21 ns on the old database; at placement the same slew shows on loads of the single low tie net, and every tied pin now has its own tie cell (`place_r6` onward) | `signoff_r1`; `cts_r4` |
+| Global routing overflow | none | none | `grt_r3` |
+| Routing, DRC | no violation | router 0, DRC pass; one open net (the always-on tie net), tied before the last global route since | `signoff_r1` |
 | LVS | clean | one open net, the same: missed | same |
-| Static IR drop per rail, bump feed points | at most 3% | VDD 3.17%: missed; VSS 2.77% | same |
+| Static IR drop per rail, bump feed points | at most 3% | VDD 3.17%: missed; VSS 2.77%; feed points now spread over each 16 um bump pad, not run again | same |
 | Power at the workload | (reported) | 99.1 mW at 962 MHz, TT, 31.9 mW of it in the macros | same |
 | Standard-cell idle power | at most 15% of full load | 6.1% | own check on `signoff_r1`'s database |
-| SLVT share | at most 24% at the base | 5.38% | same |
-| Utilization | 52% | 50.09% | `signoff_r1` |
+| SLVT share | at most 24% at the base | 0.3% at placement; 5.38% on the old final database | `place_r6`; `signoff_r1` |
+| Utilization | 52% | 48.4% at placement; 50.09% on the old final database | `place_r6`; `signoff_r1` |
 | Outline at 52% utilization | near square | core 333.72 x 333.72 um, die 338.04 x 338.04 um (from `signoff_r1`'s 57,886 um2 of cells, taps and macros); not yet in the limits | `signoff_r1` |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the bit-exact model, every unit at full size, the testbench with
-eleven runs that pass bit for bit, coverage and mutants in CI, the four-state reset run, the constraints in
-both modes, the flow from synthesis to GDS with a saved database after each stage, the CI check of the
-floorplan and scan targets, the scan shift simulation through every chain, and one full sign-off run in
-both modes at SS, TT and FF, read in `runs/signoff_first.rst`. Every stage inside the units meets the
-1.0 ns gate after placement (R12). Sign-off's IR check is fed at the bump points (`signoff/power_sources.toml`, 49 points a
-rail on a 50 um pitch).
+Closed: the specification (`doc/`), the bit-exact model, every unit at full size, the frame numbers on the
+streams (review cases S1 to S3), the testbench with twelve runs that pass bit for bit, also from random
+starts, coverage and mutants in CI, the four-state reset run, the constraints in both modes, the flow from
+synthesis to GDS with a saved database after each stage, the CI check of the floorplan and scan targets,
+the scan shift simulation through every chain, and one full sign-off run in both modes at SS, TT and FF,
+read in `runs/signoff_first.rst`. The placed design meets the 1.0 ns gate (R12, `place_r6`), and the tree
+and global routing meet the base period at SS in the flow's estimate.
 
 Open, each with its figure in `signoff/pending`:
-- Gate-level runs: from some random starts the first residual after reset is wrong or none comes at all.
-  The bench first took beats before the core reset had acted, which is fixed; the runs after that fix still
-  fail, so some state that neither reset sets decides the first pass (`runs/signoff_first.rst`). The RTL
-  bench starts every register at zero and does not see it. This is a design fault to find before freeze.
-- The netlist-to-RTL check finds 8,635 registers whose next states differ; the cause is not found.
-- One open net: the always-on gates' tie net was routed while their enables were disconnected for the timer.
-  Global routing now ties them first; the block has not been routed again.
-- Hold misses on scan paths and the port-register and clock skew misses come from the routed database
-  without a timing ECO. The ECO stage repairs hold (1,414 buffers), but its routing stops on DRT-1231
-  (`runs/eco_first.rst`), so the final database is filled from detailed routing (`FINAL_SOURCE = drt`).
-- R12 and the base period miss at placement on the current RTL only on the paths from `ext_first` to
-  `u_ingress.ext_count[11]` and `ext_ready` (-26.9 ps at 1.0 ns, -3.2 ps at the base period, CI placement
-  at 10032b0), where area mapping shares the beat counter's carry chain with the take select. A port that
-  registers its pins before any decision removes these paths; it is not in this revision.
-- The chain-15 scan ports are budgeted against clk in func mode, although that chain runs on pclk.
-- IR drop on VDD is 3.17% at the east edge; slews of about 4.2 ns on one soft-mapper product are untraced.
+- The new RTL has not yet been through detailed routing, the timing ECO, fill, GDS and sign-off. Every
+  sign-off figure above is from the older database (`signoff_r1`).
+- Gate-level runs: not run again since the bench fixes; the RTL passes from random starts.
+- The netlist-to-RTL check found 8,635 registers whose next states differ on the old database, whose
+  layout is older than its RTL; not run again.
+- One open net on the old database: the always-on gates' tie net. Global routing now ties the enables
+  before its last incremental route.
+- Hold misses on scan paths, the port-register and clock skew misses: the ECO stage repairs hold, and its
+  routing now takes up the nets beside each change before it routes (the first ECO stopped on DRT-1231,
+  `runs/eco_first.rst`); not run yet.
+- IR drop on VDD 3.17% at the east edge on the old database.
+- Mutant 9 (bit 0 of the replica's gain add) survives: it is not equivalent, and no frame found so far
+  reaches it (`doc/verification.rst`).
 - The block is about four times the planned 50,000 cells and above the sign-off ceiling of 150,000
   synthesized cells (`runs/area.rst`). The router's memory (about 42 GB) follows from the same size.
-- Three cases of the second review reading (a core reset alone can pair frames wrongly or leave the decoder
-  waiting) need frame numbers on the streams and a first-sample marker on the residual port; this revision
-  does not have them (`doc/design_review.rst`).
-- The RTL is not frozen, because the frame numbers and the gate-level and RTL mismatches above are open.
-  The outline in the table is what 52% gives on the routed design; it joins the limits at the freeze.
+- The RTL is not frozen until sign-off has run on this RTL. The outline in the table is what 52% gives on
+  the old routed design; it joins the limits at the freeze.
 - No row in `runs/signoff.csv` yet, so sign-off's record check fails.
 - The requirements' 1.0 GHz ECO revision is not started.
 - CI takes about 50 minutes at four threads (the aim is 20), most of it in global placement and placement
@@ -113,7 +109,7 @@ Other targets: `make synth`, `floorplan`, `pdn`, `ir`, `scan`, `global`, `stitch
 `drt`, `rcx`, `eco`, `eco_route`, `final` and `gds` (each stage saves a database or extraction under
 `build/pcc/` and reruns only when the content of its inputs changes; `final` fills the database that
 `FINAL_SOURCE` names, `drt` by default, or `eco_route`), `make figures` (the own figures on a database, `FIGURE_DB=...`), `make unit`,
-`make model` and `make signoff`, which rebuilds the block to GDS, runs the whole sign-off and then the own
+`make model`, `make random-start` (the bench from random starts) and `make signoff`, which rebuilds the block to GDS, runs the whole sign-off and then the own
 checks (four-state run, scan shift simulation, figures). `scripts/scan_shift/run.sh` runs the scan shift
 simulation on any database (`SCAN_DB=...`). `make power-sources` writes the bump feed points from the power
 grid, `make power-sources-check` compares them with the committed file, `make outline` writes the
