@@ -64,6 +64,10 @@ near a new cell, so that the router can take those nets up and route them again.
 wire and route the whole block from the updated guides, which costs a full detailed routing (about two
 hours at 6 threads on this machine).
 
+The routing stage now takes the first way: before it routes, every net with a pin on a cell within 2 um of
+a cell of a new or changed net loses its wires and is routed again from its guides (``flow/eco_route.tcl``).
+It has not been run yet.
+
 Before and after
 ----------------
 
