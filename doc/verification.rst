@@ -5,10 +5,10 @@ The block is verified at its ports by one self-checking testbench, ``tb/pcc_tb.s
 :doc:`interface` and this specification and not from the RTL. It instantiates ``pcc`` once as ``dut``,
 drives it only through its ports and never looks inside it. Expected data come from the bit-exact
 reference model in ``model/``, which writes one folder per frame under ``tests/cases/``. The cases
-``scaled0`` and ``diag0`` need extrinsics (and, for diag0, remote symbols) that the model's own generator
-does not make, so ``tb/gen_cases.py`` builds them with the same model into ``tb/cases/`` and checks that
-each has the property it was made for. The SRAM macros are simulated with the project's behavioural
-models in ``tb/models/``.
+``scaled0``, ``diag0`` and ``oddgain0`` need extrinsics (and, for diag0 and oddgain0, remote symbols)
+that the model's own generator does not make, so ``tb/gen_cases.py`` builds them with the same model
+into ``tb/cases/`` and checks that each has the property it was made for. The SRAM macros are simulated
+with the project's behavioural models in ``tb/models/``.
 
 Testbench
 ---------
@@ -182,11 +182,14 @@ the case folders and the frame numbers that the sources send them as.
        straight after it, whose first solve must not depend on the frame before
      - R1
    * - ``+test=zseg``
-     - zseg0, scaled0, diag0 as 13, 14, 15
+     - zseg0, scaled0, diag0, oddgain0 as 13, 14, 15, 0
      - a segment of zero power, CLAMP and CLAMPED checked, then scaled0, whose decoder scales its
        extrinsics by 0.4, so that \|g\|^2 V_s sets every weight of passes 2 and 3, then diag0, whose
        remote carrier sends only the two QPSK symbols +-(1 + j) and whose decoder gives every bit the
-       same magnitude (24, 1.5 nats), so that b_i equals b_q at every sample of every transfer
+       same magnitude (24, 1.5 nats), so that b_i equals b_q at every sample of every transfer, then
+       oddgain0, whose 8PSK remote carrier sends only the two symbols on the real axis, 1 and -1, on a
+       remote gain of phase 0, and whose decoder gives hard decisions of bit magnitudes 125, 156 and 121,
+       so that b_q is 0 at every sample and the gain of pass 3 is (2137, 0)
      - R11
    * - ``+test=test_mode``
      - qpsk0, psk8_0 as 10, 11
@@ -264,13 +267,15 @@ the repository root, build with Verilator and pass the plusargs of one run:
 The Verilator build of the whole block takes about ten minutes on two threads. The twelve runs then take
 about 15 s together in the sign-off build.
 
-To rebuild ``scaled0`` and ``diag0`` after a change of the model, run ``python3 tb/gen_cases.py``. It
-ends with ``gen_cases: PASS`` only if, for scaled0, the gain estimate is within 10% and \|g\|^2 V_s
-exceeds P_s in every segment of passes 2 and 3, and, for diag0, b_i equals b_q at every sample of the
-three transfers. diag0 takes the own carrier and noise of the model's generator (seed 7, no remote
-carrier) and adds the remote carrier itself, with labels 0 and 3 drawn at random. With the extrinsics of
-scaled0 left unscaled (scale 1.0) it ends in ``gen_cases: FAIL (2)``, because P_s then sets the weights of
-11 segments in pass 2 and 12 in pass 3.
+To rebuild ``scaled0``, ``diag0`` and ``oddgain0`` after a change of the model, run
+``python3 tb/gen_cases.py``. It ends with ``gen_cases: PASS`` only if, for scaled0, the gain estimate is
+within 10% and \|g\|^2 V_s exceeds P_s in every segment of passes 2 and 3, for diag0, b_i equals b_q at
+every sample of the three transfers, and, for oddgain0, b_q is 0 at every sample of the three transfers
+and the gain that pass 3 uses has g_i odd and g_q equal to 0. diag0 takes the own carrier and noise of
+the model's generator (seed 7, no remote carrier) and adds the remote carrier itself, with labels 0 and 3
+drawn at random; oddgain0 does the same with the 8PSK generator (seed 8) and labels 0 and 6. With the
+extrinsics of scaled0 left unscaled (scale 1.0) it ends in ``gen_cases: FAIL (2)``, because P_s then
+sets the weights of 11 segments in pass 2 and 12 in pass 3.
 
 For the four-state run, use ``make fourstate``.
 
@@ -392,23 +397,38 @@ the port registers and is no longer drawn.
    * - 9 (commit a64945c)
      - ``rtl/pcc_slice_add.sv`` line 56, ``left[0]`` stuck at 0 in the low slice of
        ``u_replica.u_gain_add``
-     - Open: not equivalent, and no test yet. On the second half of a sample the adder forms the Q part
+     - Killed by a better test. Not equivalent: on the second half of a sample the adder forms the Q part
        of g b as b_i (g_i + g_q) + g_i (b_q - b_i) = g_i b_q + g_q b_i (``pcc_replica.sv`` lines 215 to
        226, 467 and 485), and only bits 30 to 14 are kept (line 487). The mutant subtracts bit 0 of
        b_i (g_i + g_q), so it changes a kept bit only where b_i (g_i + g_q) is odd and
        g_i b_q + g_q b_i is a multiple of 2^14. There the Q part of the noise sample (line 525) is one
-       larger and the segment power P_s changes by 2 e_q + 1, which can move that segment's weight when
-       P_s sets it. Both conditions together need b_i odd, g_i odd, g_q even and
-       b_q = -g_q b_i / g_i modulo 2^14, because an odd g_q with an even g_i makes
-       g_i b_q + g_q b_i odd. In pass 1 b is zero (``pcc_seq.sv`` line 357). The gains that passes 2 and
-       3 use, as the model's generators print them, all have g_i even or g_q odd: qpsk0 (300, 1055) and
-       (402, 1451), psk8_0 (-693, 755) and (-980, 1103), qpsk1 (-894, -152) and (-1232, -198), edge0
+       larger and the segment power P_s grows by 2 e_q + 1. Both conditions together need b_i odd, g_i
+       odd, g_q even and b_q = -g_q b_i / g_i modulo 2^14. In pass 1 b is zero (``pcc_seq.sv`` line
+       357), and no gain that passes 2 and 3 of the earlier cases use has that parity: qpsk0 (300, 1055)
+       and (402, 1451), psk8_0 (-693, 755) and (-980, 1103), qpsk1 (-894, -152) and (-1232, -198), edge0
        (-219, -495) and (-295, -693), zseg0 (418, -612) and (642, -975), scaled0 (1830, 29) and
-       (1930, 34), diag0 (656, 1058) twice. So no run of the bench can show this mutant. Even with a gain
-       of that parity, about one sample in 2^15 meets the condition, and a change of 2 e_q + 1 in one
-       segment's power was not shown to reach a port. A test needs a frame whose pass-2 or pass-3 gain has
-       g_i odd and g_q even, with many samples of one segment on that lattice, from extrinsics chosen for
-       a gain that itself depends on them. None was built.
+       (1930, 34), diag0 (656, 1058) twice. With g_q = 0 the condition becomes b_q = 0 with b_i odd,
+       which a remote carrier on the real axis can meet at many samples. The new case oddgain0
+       (`Runs`_, ``+test=zseg``) is built so: 8PSK labels 0 and 6 (the symbols 1 and -1), a remote gain of
+       phase 0, and hard decisions of magnitudes 125, 156 and 121 for the three bits, one of the 244,703
+       triples of magnitudes 0 to 255 for which the model's mapper gives a Q mean of exactly 0 for both
+       labels (all triples were tried, with the mapper's arithmetic copied from the model). b_q is then 0
+       at every sample of every transfer and b_i is odd at 6,011 of the 8,192, among them every even
+       sample (b_i = +-2047). Its fitted gains are (2138, 0) for
+       pass 2 and (2137, 0) for pass 3, so all 6,011 samples meet the condition in pass 3 and none in
+       pass 2; seed 8 and phase 0 were the first values tried. In pass 3 P_s sets every weight (660,699 to
+       949,867, against 17,838 for \|g\|^2 V_s and a DFLOOR of 65,536). A copy of the model with the
+       mutated adder (not kept in the repository) raises P_s by 244 to 2,020 in each segment, changes all
+       16 weight mantissas of pass 3, and gives 12 tap words and the fit word of the final solve changed
+       (c_0 from (-195, -5) to (-201, 10), fit 0xac000490 to 0xac0004a8). The gain (2137, 0), CLAMP and
+       every residual stay the same, since the residuals of pass 3 come from the solve before these
+       weights. With the mutation applied by hand to a copy of the RTL (``left[0]`` taken as 0 in the first
+       slice's add of ``u_replica.u_gain_add`` only) and the bench built with Verilator, ``+test=zseg``
+       fails in frame 3 with 13 errors, result words 0 to 11 and 14, each with the value of the model
+       copy, while frames 0 to 2 and the other eleven runs pass. On the unmutated RTL, built the same way,
+       all twelve runs pass, in 12.9 s of simulation together (the sum of Verilator's wall times), with
+       ``FIGURE frame_cycles`` 89,124 and ``FIGURE gap_cycles`` 708 as before. The sign-off mutation check
+       was not rerun with the new case.
 
 
 Status

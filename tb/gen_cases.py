@@ -26,9 +26,18 @@ CASES = {
 # A remote carrier that sends only the two QPSK symbols on the diagonal, +-(1 + j), answered by a decoder
 # that gives every bit of every transfer the same magnitude (a hard decision), makes b_i equal b_q at
 # every sample, so that the operand difference b_i - b_q of the b-r lanes is zero throughout.
+#
+# An 8PSK remote carrier that sends only the two symbols on the real axis, 1 and -1, answered with hard
+# decisions whose bit magnitudes (125, 156, 121) make the mapper's Q mean exactly 0 for both, makes b_q
+# zero at every sample, and b_i = +-2047 (odd) at every even sample. A remote gain on the real axis
+# (phase 0) then gives the fitted gain that pass 3 uses (2137, 0), with g_i odd and g_q zero, so that
+# g_i b_q + g_q b_i is 0 and b_i (g_i + g_q) is odd at every sample with b_i odd (6,011 of 8,192). There
+# the low bit of b_i (g_i + g_q) in the replica's gain adder decides the kept bits of the Q part of g b.
 HARD_CASES = {
     "diag0": dict(signal=dict(mod=0, seed=7, own_rms=500.0, remote_gain=0.12, noise_rms=12.0),
                   labels=(0, 3), level=24),
+    "oddgain0": dict(signal=dict(mod=1, seed=8, own_rms=500.0, remote_gain=0.12, noise_rms=12.0),
+                     labels=(0, 6), level=(125, 156, 121), phase=0.0, check="real"),
 }
 
 
@@ -110,8 +119,13 @@ def remote_wave(cfg, remote):
     return wave
 
 
-def build_hard(name, signal, labels, level):
-    """Build one frame whose remote symbols come from labels and whose extrinsics are hard decisions."""
+def build_hard(name, signal, labels, level, phase=None, check="diag"):
+    """Build one frame whose remote symbols come from labels and whose extrinsics are hard decisions.
+
+    level is the magnitude of every bit's extrinsic, or one magnitude for each bit; phase is the angle of
+    the remote gain (0.3 + seed unless given); check names the property that the frame is made for.
+    """
+    levels = tuple(level) if isinstance(level, (tuple, list)) else (level,) * 3
     # own carrier and noise from the model's generator, with the remote carrier added here
     frame = gen.make_frame(name, **dict(signal, remote_gain=0.0))
     cfg = frame["cfg"]
@@ -119,7 +133,7 @@ def build_hard(name, signal, labels, level):
     remote_labels = np.random.default_rng(seed + 200).choice(labels, size=4096)
     table = gen.symbol_table(signal["mod"])
     wave = remote_wave(cfg, np.array([table[x] for x in remote_labels]))
-    g_true = signal["remote_gain"] * np.exp(1j * (0.3 + seed))
+    g_true = signal["remote_gain"] * np.exp(1j * ((0.3 + seed) if phase is None else phase))
     r_i, r_q = frame["r"]
     rx = r_i + 1j * r_q + g_true * 2048.0 * wave
     r_i = np.clip(np.round(rx.real), -2048, 2047).astype(np.int64)
@@ -127,23 +141,41 @@ def build_hard(name, signal, labels, level):
     bits = 3 if signal["mod"] else 2
     llr = np.zeros((4096, 3), dtype=np.int64)
     for b in range(bits):
-        llr[:, b] = np.where((remote_labels >> b) & 1, -level, level)
+        llr[:, b] = np.where((remote_labels >> b) & 1, -levels[b], levels[b])
     frame["r"] = (r_i, r_q)
     frame["llrs"] = [llr.copy() for _ in range(3)]
     frame["g_true"] = g_true
     frame["result"] = pcc_model.run_frame(cfg, r_i, r_q, frame["syms"], frame["llrs"], TAPS,
                                           log=lambda m: print(f"{name}: {m}"))
 
-    # check that b_i equals b_q at every sample of every transfer
     failures = 0
-    for p, transfer in enumerate(frame["llrs"]):
-        m_i, m_q, v = softmap.moments(cfg["mod"], transfer)
-        b_i, b_q, _ = softmap.waveform(cfg, m_i, m_q, v)
-        unequal = int(np.count_nonzero(b_i != b_q))
-        peak = int(np.abs(b_i).max())
-        print(f"{name}: transfer {p + 1}, b_i differs from b_q at {unequal} samples, |b_i| up to {peak}")
-        if unequal:
-            print(f"{name}: FAIL transfer {p + 1}, b_i differs from b_q")
+    if check == "diag":
+        # check that b_i equals b_q at every sample of every transfer
+        for p, transfer in enumerate(frame["llrs"]):
+            m_i, m_q, v = softmap.moments(cfg["mod"], transfer)
+            b_i, b_q, _ = softmap.waveform(cfg, m_i, m_q, v)
+            unequal = int(np.count_nonzero(b_i != b_q))
+            peak = int(np.abs(b_i).max())
+            print(f"{name}: transfer {p + 1}, b_i differs from b_q at {unequal} samples, |b_i| up to {peak}")
+            if unequal:
+                print(f"{name}: FAIL transfer {p + 1}, b_i differs from b_q")
+                failures += 1
+    else:
+        # check that b_q is zero at every sample of every transfer, and that the gain of pass 3 (the
+        # solve after transfer 2) has g_i odd and g_q zero
+        for p, transfer in enumerate(frame["llrs"]):
+            m_i, m_q, v = softmap.moments(cfg["mod"], transfer)
+            b_i, b_q, _ = softmap.waveform(cfg, m_i, m_q, v)
+            nonzero = int(np.count_nonzero(b_q))
+            odd = int(np.count_nonzero(b_i & 1))
+            print(f"{name}: transfer {p + 1}, b_q nonzero at {nonzero} samples, b_i odd at {odd}")
+            if nonzero:
+                print(f"{name}: FAIL transfer {p + 1}, b_q is not zero throughout")
+                failures += 1
+        g_i, g_q = frame["result"]["solves"][2][2:4]
+        print(f"{name}: pass 3 g = ({g_i}, {g_q})")
+        if g_i % 2 == 0 or g_q != 0:
+            print(f"{name}: FAIL pass 3 gain does not have g_i odd and g_q zero")
             failures += 1
     g_i, g_q = frame["result"]["solves"][-1][2:4]
     print(f"{name}: final g = ({g_i}, {g_q})")

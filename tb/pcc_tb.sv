@@ -13,7 +13,7 @@ module pcc_tb;
   localparam int GAP_LIMIT = 1000;
 
   // bench capacity
-  localparam int MAX_CASES = 3;
+  localparam int MAX_CASES = 4;
   localparam int MAX_FRAMES = 8;
   localparam int MAX_STREAM = 32;
   localparam int MAX_DROPS = 16;
@@ -2210,9 +2210,10 @@ module pcc_tb;
       load_case(0, case_root, "zseg0");
       load_case(1, bench_case_root, "scaled0");
       load_case(2, bench_case_root, "diag0");
+      load_case(3, bench_case_root, "oddgain0");
       first = 13;
-      send_frames(1'b1, 1'b1, first, 3);
-      frames = 3;
+      send_frames(1'b1, 1'b1, first, 4);
+      frames = 4;
     end else begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
