@@ -393,7 +393,7 @@ the port registers and is no longer drawn.
        Verilator, ``+test=zseg`` fails from frame 2, pass 2, sample 6 on: 1,616 residual mismatches and
        14 of the 15 result words of frame 2 wrong (GAIN_Q 1,059 for 1,058), while frames 0 and 1 pass. On the
        unmutated RTL all twelve runs pass, in 12.8 s of simulation together. The sign-off mutation check
-       was not rerun with the new case.
+       at commit 46e9251 (run ``tb3``) no longer lists it.
    * - 9 (commit a64945c)
      - ``rtl/pcc_slice_add.sv`` line 56, ``left[0]`` stuck at 0 in the low slice of
        ``u_replica.u_gain_add``
@@ -428,7 +428,7 @@ the port registers and is no longer drawn.
        copy, while frames 0 to 2 and the other eleven runs pass. On the unmutated RTL, built the same way,
        all twelve runs pass, in 12.9 s of simulation together (the sum of Verilator's wall times), with
        ``FIGURE frame_cycles`` 89,124 and ``FIGURE gap_cycles`` 708 as before. The sign-off mutation check
-       was not rerun with the new case.
+       at commit 46e9251 (run ``tb3``) no longer lists it.
 
 
 Status
@@ -440,6 +440,11 @@ lock,design,bench,coverage,mutants --out build/signoff/tb2`` passes: all twelve 
 simulation together, ``bench_frame_cycles`` 89,124, ``bench_gap_cycles`` 708, coverage 99.4% of lines and
 98.6% of branches, and mutants 93.3% and 90.0% caught, with survivors 1, 9, 97 and 110 (`Surviving
 mutants`_; diag0 catches 4).
+
+At commit 46e9251, with oddgain0 added to ``+test=zseg``, the same command (``--out build/signoff/tb3``, with
+``-j 2``) passes with 13.3 s of simulation for the twelve runs, the same figures and coverage, and mutants
+96.7% and 90.0% caught: survivors 1, 97 and 110 remain, each argued below (1 and 110 equivalent, 97 timing
+only).
 
 The runs below are older.
 

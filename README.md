@@ -9,11 +9,12 @@ written in SystemVerilog and implemented with the project's own Yosys and OpenRO
 
 ![Routed block](runs/routed.png)
 
-*Run `drt_r1` (commit f3449d6, RTL of 8c05636): the block routed in detail, 344 x 345 um die. The grey bars
-are the nine SRAM macros (frame banks south-west, moment banks south-east, correlation and own-symbol banks
-north). Registers are coloured by unit: accumulators blue, solver red, regenerator green, replica orange, soft
-mapper purple, APB brown, input ports pink; other cells are light grey, because the flat netlist keeps no
-unit in their names. Drawn by `scripts/layout_boxes.tcl` and `scripts/layout_png.py` (`make picture-routed`).*
+*Run `drt_r2` (flow inputs of commit c6ba9fa, the frame-number RTL): the block routed in detail with no
+violation, 344 x 345 um die. The grey bars are the nine SRAM macros (frame banks south-west, moment banks
+south-east, correlation and own-symbol banks north). Registers are coloured by unit: accumulators blue,
+solver red, regenerator green, replica orange, soft mapper purple, APB brown, input ports pink; other cells
+are light grey, because the flat netlist keeps no unit in their names. Drawn by `scripts/layout_boxes.tcl`
+and `scripts/layout_png.py` (`make picture-routed`).*
 
 ## Targets and results
 
@@ -21,16 +22,16 @@ Figures come from the commit that the run names. Only the sign-off command's SIG
 off, and the block is not signed off. The last full sign-off run (`signoff_r1`, `runs/signoff_first.rst`)
 was made on commit 6fea3fa, whose RTL is that of 8c05636, on a routed database filled without the timing
 ECO; it ends SIGNOFF FAIL. Since then the RTL carries frame numbers on its streams and registers every
-port pin, and it has been placed, given its clock tree and routed globally again (`place_r6`, `cts_r4`,
-`grt_r3`). Rows marked `signoff_r1` describe the older database until sign-off runs on the new one.
+port pin, and it has been placed, given its clock tree and routed globally and in detail again
+(`place_r6`, `cts_r4`, `grt_r3`, `drt_r2`). Rows marked `signoff_r1` describe the older database until sign-off runs on the new one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | `tb2` (sign-off bench, d54b724) |
 | Inter-pass gap | at most 1,000 cycles | 708 cycles | same |
-| Bench, twelve runs, bit-exact against the model | all pass, under 40 s together | all pass, 23.7 s | same |
+| Bench, twelve runs, bit-exact against the model | all pass, under 40 s together | all pass, 13.3 s | `tb3` (sign-off bench, 46e9251) |
 | Coverage, lines and branches | 90% each | 99.4% and 98.6% | same |
-| Mutants | 85% of 30 and 70% of 20 caught | 93.3% and 90.0% (survivors 1, 9, 97, 110, in `doc/verification.rst`; 9 open) | same |
+| Mutants | 85% of 30 and 70% of 20 caught | 96.7% and 90.0% (survivors 1, 97, 110, each argued in `doc/verification.rst`) | `tb3` |
 | No control output unknown after reset (four-state) | none | none | CI |
 | Bench from random starts on the RTL | all pass | 48 of 48 | `random_start_r1` (d54b724) |
 | Gate-level runs from random starts | all pass | 33 of 44 on the synthesized netlist, 22 of 44 on the final one with the old bench; the causes were in the bench (`random_start_r1`); not run again | `gatesim_r1` |
@@ -46,7 +47,7 @@ port pin, and it has been placed, given its clock tree and routed globally again
 | Clock skew over every sink of clk | at most 80 ps | 128.9 ps (own figure, extracted wires): missed | own check on `signoff_r1`'s database |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 72 data pins up to 4.21 ns on the old database; at placement the same slew shows on loads of the single low tie net, and every tied pin now has its own tie cell (`place_r6` onward) | `signoff_r1`; `cts_r4` |
 | Global routing overflow | none | none | `grt_r3` |
-| Routing, DRC | no violation | router 0, DRC pass; one open net (the always-on tie net), tied before the last global route since | `signoff_r1` |
+| Routing, DRC | no violation | router 0 on the new database (`drt_r2`); on the old one router 0, DRC pass and one open net (the always-on tie net), tied before the last global route since | `drt_r2`; `signoff_r1` |
 | LVS | clean | one open net, the same: missed | same |
 | Static IR drop per rail, bump feed points | at most 3% | VDD 3.17%: missed; VSS 2.77%; feed points now spread over each 16 um bump pad, not run again | same |
 | Power at the workload | (reported) | 99.1 mW at 962 MHz, TT, 31.9 mW of it in the macros | same |
@@ -66,7 +67,8 @@ read in `runs/signoff_first.rst`. The placed design meets the 1.0 ns gate (R12, 
 and global routing meet the base period at SS in the flow's estimate.
 
 Open, each with its figure in `signoff/pending`:
-- The new RTL has not yet been through detailed routing, the timing ECO, fill, GDS and sign-off. Every
+- The new RTL is routed in detail without violation (`drt_r2`), but the timing ECO, fill, GDS and sign-off
+  have not run on it. Every
   sign-off figure above is from the older database (`signoff_r1`).
 - Gate-level runs: not run again since the bench fixes; the RTL passes from random starts.
 - The netlist-to-RTL check found 8,635 registers whose next states differ on the old database, whose
@@ -77,8 +79,6 @@ Open, each with its figure in `signoff/pending`:
   routing now takes up the nets beside each change before it routes (the first ECO stopped on DRT-1231,
   `runs/eco_first.rst`); not run yet.
 - IR drop on VDD 3.17% at the east edge on the old database.
-- Mutant 9 (bit 0 of the replica's gain add) survives: it is not equivalent, and no frame found so far
-  reaches it (`doc/verification.rst`).
 - The block is about four times the planned 50,000 cells and above the sign-off ceiling of 150,000
   synthesized cells (`runs/area.rst`). The router's memory (about 42 GB) follows from the same size.
 - The RTL is not frozen until sign-off has run on this RTL. The outline in the table is what 52% gives on
