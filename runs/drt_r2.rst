@@ -15,5 +15,18 @@ kit states no antenna rules. ``runs/routed.png`` is drawn from this database (``
 
 The always-on gates' enables were tied before the last global route (``flow/grt.tcl``), the fix for the
 open tie net of ``signoff_r1``; whether their net now reaches both enable pins is for sign-off's routing
-and LVS checks, which have not run on this database. The extraction stage (``rcx``) follows; the timing
-ECO, fill, GDS and sign-off have not run on it.
+and LVS checks, which have not run on this database.
+
+Extraction
+----------
+
+``make rcx THREADS=8`` (406 s) extracts the routed wires with the platform's rules and times SS and FF with
+the propagated tree, from ``build/pcc/rcx_report.txt``::
+
+   period_ns 1.0000 setup_wns_ps 3.1 setup_tns_ps 0.0 hold_wns_ps -19.6 hold_tns_ps -1912.6
+   period_ns 1.0395 setup_wns_ps 42.6 setup_tns_ps 0.0 hold_wns_ps -19.6 hold_tns_ps -1912.6
+
+Setup is met at both periods with extracted wires (``drt_r1``: -33.0 ps at the base period). Hold misses
+by up to 19.6 ps on functional paths (the worst ``u_frame_tok_delay.g_regs.stage[1][59]`` to
+``u_regen.cos_even[3]``, then ``cfg_mu[1]`` to an accumulator compressor row), which is what the timing
+ECO stage repairs. The ECO, fill, GDS and sign-off have not run on this database.

@@ -42,3 +42,4 @@ grt_r3,grt,1.0395,28.4,0.0,1.5,0,,,,no overflow; 1741613 um; at 1.0 ns -11.1 ps 
 random_start_r1,bench (RTL from random starts),1.0395,,,,,,,,48 of 48 runs pass at d54b724 after three bench fixes; 12 of 48 failed at c6ba9fa and the workload from seeds 1 to 3 at a64945c
 tb3,bench coverage mutants,1.0395,,,,,,,,46e9251 with oddgain0; 12 runs pass in 13.3 s; lines 99.4% branches 98.6%; mutants 96.7% and 90.0% (survivors 1 97 110)
 drt_r2,drt,,,,,,0,,,frame-number RTL; 7 passes (52059 5544 3174 83 8 8 0) in 7196 s at 6 threads; 1375553 um; peak 40.8 GB
+drt_r2,drt (extracted),1.0395,42.6,0.0,-19.6,,0,,,routed database extracted; hold TNS -1912.6 ps; at 1.0 ns setup +3.1 ps

@@ -41,8 +41,8 @@ port pin, and it has been placed, given its clock tree and routed globally and i
 | Tap count L | 6 to 10, nearest 50,000 cells | 6 | `runs/taps.rst` |
 | Full scan in 16 chains, one domain each | 16 chains | 15 clk chains and 1 pclk chain; shift simulation passes on `signoff_r1`'s database | CI; own check |
 | Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | +9.7 ps: met | `place_r6` (8867ada) |
-| Setup at 1.0395 ns, SS | at least 0 ps | +49.4 ps after the tree, +28.4 ps after global routing (estimated wires); -191.5 ps on the old routed database, only from `scan_in[15]` | `cts_r4`, `grt_r3`; `signoff_r1` |
-| Hold, SS, TT and FF, both modes | at least 0 ps | +1.5 ps at SS after global routing; -114.4 ps at SS and -90.7 ps at FF on the old routed database: missed | `grt_r3`; `signoff_r1` |
+| Setup at 1.0395 ns, SS | at least 0 ps | +42.6 ps on the routed block with extracted wires in the flow (+3.1 ps at 1.0 ns); -191.5 ps on the old routed database, only from `scan_in[15]` | `drt_r2`; `signoff_r1` |
+| Hold, SS, TT and FF, both modes | at least 0 ps | -19.6 ps on the routed block with extracted wires in the flow, before the timing ECO; -114.4 ps at SS and -90.7 ps at FF on the old routed database: missed | `drt_r2`; `signoff_r1` |
 | Port registers against the mean clock arrival | within 5% of the period | 61.2 ps against 52.0 ps (42 of 246): missed | `signoff_r1` |
 | Clock skew over every sink of clk | at most 80 ps | 128.9 ps (own figure, extracted wires): missed | own check on `signoff_r1`'s database |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 72 data pins up to 4.21 ns on the old database; at placement the same slew shows on loads of the single low tie net, and every tied pin now has its own tie cell (`place_r6` onward) | `signoff_r1`; `cts_r4` |
