@@ -43,3 +43,4 @@ random_start_r1,bench (RTL from random starts),1.0395,,,,,,,,48 of 48 runs pass 
 tb3,bench coverage mutants,1.0395,,,,,,,,46e9251 with oddgain0; 12 runs pass in 13.3 s; lines 99.4% branches 98.6%; mutants 96.7% and 90.0% (survivors 1 97 110)
 drt_r2,drt,,,,,,0,,,frame-number RTL; 7 passes (52059 5544 3174 83 8 8 0) in 7196 s at 6 threads; 1375553 um; peak 40.8 GB
 drt_r2,drt (extracted),1.0395,42.6,0.0,-19.6,,0,,,routed database extracted; hold TNS -1912.6 ps; at 1.0 ns setup +3.1 ps
+eco_r2,eco (repair),1.0395,,,3.0,,,,,on drt_r2: 513 hold endpoints (worst -19.6 ps) repaired to +3.0 ps with 41 hold buffers; routing stage not finished in its session
