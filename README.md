@@ -75,9 +75,10 @@ Open, each with its figure in `signoff/pending`:
   layout is older than its RTL; not run again.
 - One open net on the old database: the always-on gates' tie net. Global routing now ties the enables
   before its last incremental route.
-- Hold misses on scan paths, the port-register and clock skew misses: the ECO stage repairs hold, and its
-  routing now takes up the nets beside each change before it routes (the first ECO stopped on DRT-1231,
-  `runs/eco_first.rst`); not run yet.
+- Hold and the port-register and clock skew misses: on the new routed block the ECO's repair takes hold
+  from -19.6 ps to +3.0 ps with 41 buffers, but its routing stage, which now also takes up the nets beside
+  each change (the first ECO stopped on DRT-1231, `runs/eco_first.rst`), has not completed a run
+  (`runs/eco_r2.rst`).
 - IR drop on VDD 3.17% at the east edge on the old database.
 - The block is about four times the planned 50,000 cells and above the sign-off ceiling of 150,000
   synthesized cells (`runs/area.rst`). The router's memory (about 42 GB) follows from the same size.
