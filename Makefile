@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn ir scan global stitch place cts grt drt rcx eco eco_route final gds floorplan-check flow-ci clean
+.PHONY: synth floorplan pdn ir scan global stitch place cts grt drt rcx eco eco_route eco_fix final gds floorplan-check flow-ci clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/config.tcl,RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,$(BUILD_DIR)/synth.v)
@@ -76,9 +76,14 @@ eco_route: eco
 	$(call stage,eco_route,$(BUILD_DIR)/eco.stamp flow/eco_route.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco_route.tcl,$(BUILD_DIR)/eco_route.odb)
 	@cat $(BUILD_DIR)/rcx_report.txt $(BUILD_DIR)/eco_report.txt
 
-# Take the final database from detailed routing until the ECO's routing stage completes
-# That stage stops on a pin without an access point (DRT-1231) on a net that the ECO did not change.
-FINAL_SOURCE ?= drt
+eco_fix: eco_route
+	$(call stage,eco_fix,$(BUILD_DIR)/eco_route.stamp flow/eco_fix.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco_fix.tcl,$(BUILD_DIR)/eco_fix.odb)
+	@cat $(BUILD_DIR)/eco_fix_report.txt
+
+# Take the final database from the repair of the ECO's routing
+# FINAL_SOURCE=eco_route takes it from the ECO's routing as it stands, and FINAL_SOURCE=drt from detailed
+# routing, without the timing ECO.
+FINAL_SOURCE ?= eco_fix
 export FINAL_SOURCE
 final: $(FINAL_SOURCE)
 	$(call stage,final,$(BUILD_DIR)/$(FINAL_SOURCE).stamp flow/final.tcl $(SETTINGS),$(OPENROAD) flow/final.tcl,$(BUILD_DIR)/final.odb)

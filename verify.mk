@@ -2,6 +2,8 @@
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 UNITS = regen softmap accum replica solver infra
 
 .PHONY: model cases-check unit fourstate random-start bench-ci early-ci floorplan-ci picture picture-routed own-checks power-sources power-sources-check outline signoff ci
@@ -87,7 +89,7 @@ outline: final
 
 # Run the project's own checks on the final database
 # The figures read the extraction of the routed database that the final one fills, whose wires it keeps.
-FINAL_SPEF = $(BUILD_DIR)/$(if $(filter drt,$(FINAL_SOURCE)),drt,eco).spef
+FINAL_SPEF = $(BUILD_DIR)/$(if $(filter drt,$(FINAL_SOURCE)),drt,$(if $(filter eco_route,$(FINAL_SOURCE)),eco,$(FINAL_SOURCE))).spef
 own-checks: gds rcx
 	$(MAKE) fourstate
 	SCAN_DB=$(BUILD_DIR)/final.odb bash scripts/scan_shift/run.sh
@@ -96,6 +98,6 @@ own-checks: gds rcx
 # Rebuild the block to GDS and run the whole sign-off and the own checks
 # The own checks run whatever the verdict, and the target then fails with sign-off's status.
 signoff: gds power-sources-check
-	status=0; signoff run signoff/pcc.toml -j $(SIGNOFF_JOBS) || status=$$?; \
+	status=0; signoff run signoff/pcc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -19,5 +19,28 @@ Routing
 ``eco_route`` now takes up every net with a pin on a cell within 2 um of a cell of a changed net. Here
 2,414 cells sit on changed nets, 35,857 cells lie within 2 um of them, and 41,394 of their nets lost their
 wires, so 42,470 nets are routed again from their guides while 198,555 keep their wires. The routing
-stage was started at the end of this working session and had not finished when its record was written;
-its result, the fill, GDS and sign-off on it are not in this record.
+stage did not finish in the session that started it and was run again from the saved ``eco.odb``.
+
+Rerun, from ``build/pcc/eco_route.log`` (6,009 s at 8 threads, peak 42.1 GB; the same selection of nets)::
+
+   eco_route: 2414 cells on changed nets, 35857 cells within 2.0 um, 41394 nets beside them taken up
+   eco_route: 198555 nets keep their wires, 42470 nets to route
+   violations after each pass: 39734 2182 926 170 160 159 159 159 159 159 159 159 159 159 159 159 159 623 520 520
+   Total wire length = 1375588 um.
+
+The first pass took 27 minutes and the second about 20, each over the whole die; the later passes took about
+a minute each. No pass stopped on DRT-1231. From the fifth pass on, 159 violations stayed, and the last
+passes, which rip up more widely, left 520, on 326 signal nets (312 end-of-line keep-outs, 213 of them on M2;
+121 spacing; 42 shorts on M2 to M4; 39 end-of-line spacing; 5 cut spacing on V3; one cut short). 49 of them touch
+the supply rails or straps. The kept nets have no guides, so the router cannot take them up and reroute
+them freely, and most violations sit between a rerouted net and a kept one.
+
+Timing of the routed ECO, extracted in the stage (``build/pcc/eco_report.txt``)::
+
+   period_ns 1.0000 setup_wns_ps -12.7 setup_tns_ps -44.8 hold_wns_ps -3.9 hold_tns_ps -77.6
+   period_ns 1.0395 setup_wns_ps 26.8 setup_tns_ps 0.0 hold_wns_ps -3.9 hold_tns_ps -77.6
+
+Hold went from -19.6 ps (TNS -1,912.6 ps) to -3.9 ps (TNS -77.6 ps), not to the +3.0 ps that the repair
+estimated: the repair saw the drt_r2 extraction, and rerouting 42,470 nets changed their loads. Setup at
+the base period fell from +42.6 ps to +26.8 ps for the same reason; at 1.0 ns it went from +3.1 ps to
+-12.7 ps. The new stage ``eco_fix`` (``flow/eco_fix.tcl``) takes the 520 violations on.

@@ -44,3 +44,4 @@ tb3,bench coverage mutants,1.0395,,,,,,,,46e9251 with oddgain0; 12 runs pass in 
 drt_r2,drt,,,,,,0,,,frame-number RTL; 7 passes (52059 5544 3174 83 8 8 0) in 7196 s at 6 threads; 1375553 um; peak 40.8 GB
 drt_r2,drt (extracted),1.0395,42.6,0.0,-19.6,,0,,,routed database extracted; hold TNS -1912.6 ps; at 1.0 ns setup +3.1 ps
 eco_r2,eco (repair),1.0395,,,3.0,,,,,on drt_r2: 513 hold endpoints (worst -19.6 ps) repaired to +3.0 ps with 41 hold buffers; routing stage not finished in its session
+eco_r2,eco_route (extracted),1.0395,26.8,0.0,-3.9,,520,,,42470 nets rerouted beside the 41 hold buffers in 6009 s at 8 threads (peak 42.1 GB); violations 39734 2182 926 170 then 159 for 13 passes then 520; hold TNS -77.6 ps; at 1.0 ns setup -12.7 ps
