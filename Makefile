@@ -80,10 +80,10 @@ eco_fix: eco_route
 	$(call stage,eco_fix,$(BUILD_DIR)/eco_route.stamp flow/eco_fix.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco_fix.tcl,$(BUILD_DIR)/eco_fix.odb)
 	@cat $(BUILD_DIR)/eco_fix_report.txt
 
-# Take the final database from the repair of the ECO's routing
-# FINAL_SOURCE=eco_route takes it from the ECO's routing as it stands, and FINAL_SOURCE=drt from detailed
-# routing, without the timing ECO.
-FINAL_SOURCE ?= eco_fix
+# Take the final database from detailed routing until the ECO's routing ends without violations
+# FINAL_SOURCE=eco_route takes it from the ECO's routing as it stands, and FINAL_SOURCE=eco_fix from the
+# repair of that routing.
+FINAL_SOURCE ?= drt
 export FINAL_SOURCE
 final: $(FINAL_SOURCE)
 	$(call stage,final,$(BUILD_DIR)/$(FINAL_SOURCE).stamp flow/final.tcl $(SETTINGS),$(OPENROAD) flow/final.tcl,$(BUILD_DIR)/final.odb)

@@ -44,3 +44,21 @@ Hold went from -19.6 ps (TNS -1,912.6 ps) to -3.9 ps (TNS -77.6 ps), not to the 
 estimated: the repair saw the drt_r2 extraction, and rerouting 42,470 nets changed their loads. Setup at
 the base period fell from +42.6 ps to +26.8 ps for the same reason; at 1.0 ns it went from +3.1 ps to
 -12.7 ps. The new stage ``eco_fix`` (``flow/eco_fix.tcl``) takes the 520 violations on.
+
+Repair of the ECO's routing
+---------------------------
+
+``make eco_fix THREADS=8`` (commit 4a05e27) read the 520 violations, took up the 4,843 nets in them or with
+a pin on a cell within 1 um of one, gave those nets their guides from ``eco.odb`` (84,810 guides) and
+routed them with the wires of the other 236,450 nets kept. From ``build/pcc/eco_fix.log``::
+
+   eco_fix: 520 violations read
+   eco_fix: 4843 nets to route again with 84810 guides, 236450 nets keep their wires
+   [INFO DRT-0199]   Number of violations = 10846.
+       Completing 20% with 9906 violations.
+
+The first pass, over the whole die in 23 minutes, left 10,846 violations from 520, and the second fell
+slowly, so the run was stopped 26 minutes in, without a database. Routing a few thousand nets between the
+fixed wires of all the others does not converge here; the tool guide's other way, taking up every wire and
+keeping every guide, costs a full detailed route (about two hours for this block). The final database of
+this session is therefore filled from ``drt.odb`` again (``FINAL_SOURCE = drt``), without the timing ECO.
