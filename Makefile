@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn ir scan global stitch place cts grt drt rcx eco eco_route eco_fix final gds floorplan-check flow-ci clean
+.PHONY: synth floorplan pdn ir scan global stitch place cts grt drt rcx eco eco_route final gds floorplan-check flow-ci clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/config.tcl,RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,$(BUILD_DIR)/synth.v)
@@ -76,13 +76,8 @@ eco_route: eco
 	$(call stage,eco_route,$(BUILD_DIR)/eco.stamp flow/eco_route.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco_route.tcl,$(BUILD_DIR)/eco_route.odb)
 	@cat $(BUILD_DIR)/rcx_report.txt $(BUILD_DIR)/eco_report.txt
 
-eco_fix: eco_route
-	$(call stage,eco_fix,$(BUILD_DIR)/eco_route.stamp flow/eco_fix.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco_fix.tcl,$(BUILD_DIR)/eco_fix.odb)
-	@cat $(BUILD_DIR)/eco_fix_report.txt
-
 # Take the final database from detailed routing until the ECO's routing ends without violations
-# FINAL_SOURCE=eco_route takes it from the ECO's routing as it stands, and FINAL_SOURCE=eco_fix from the
-# repair of that routing.
+# FINAL_SOURCE=eco_route takes it from the ECO's routing.
 FINAL_SOURCE ?= drt
 export FINAL_SOURCE
 final: $(FINAL_SOURCE)

@@ -89,7 +89,7 @@ outline: final
 
 # Run the project's own checks on the final database
 # The figures read the extraction of the routed database that the final one fills, whose wires it keeps.
-FINAL_SPEF = $(BUILD_DIR)/$(if $(filter drt,$(FINAL_SOURCE)),drt,$(if $(filter eco_route,$(FINAL_SOURCE)),eco,$(FINAL_SOURCE))).spef
+FINAL_SPEF = $(BUILD_DIR)/$(if $(filter drt,$(FINAL_SOURCE)),drt,eco).spef
 own-checks: gds rcx
 	$(MAKE) fourstate
 	SCAN_DB=$(BUILD_DIR)/final.odb bash scripts/scan_shift/run.sh

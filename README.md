@@ -107,9 +107,9 @@ nothing, an illegal macro or an unconnected supply), runs `signoff run --early` 
 and checks the floorplan and scan targets on the legalized placement.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `ir`, `scan`, `global`, `stitch`, `place`, `cts`, `grt`,
-`drt`, `rcx`, `eco`, `eco_route`, `eco_fix`, `final` and `gds` (each stage saves a database or extraction under
+`drt`, `rcx`, `eco`, `eco_route`, `final` and `gds` (each stage saves a database or extraction under
 `build/pcc/` and reruns only when the content of its inputs changes; `final` fills the database that
-`FINAL_SOURCE` names: `drt` by default, or `eco_route` or `eco_fix`), `make figures` (the own figures on a database, `FIGURE_DB=...`), `make unit`,
+`FINAL_SOURCE` names: `drt` by default, or `eco_route`), `make figures` (the own figures on a database, `FIGURE_DB=...`), `make unit`,
 `make model`, `make random-start` (the bench from random starts) and `make signoff` (`SIGNOFF_FLAGS=--record` adds its row to `runs/signoff.csv`), which rebuilds the block to GDS, runs the whole sign-off and then the own
 checks (four-state run, scan shift simulation, figures). `scripts/scan_shift/run.sh` runs the scan shift
 simulation on any database (`SCAN_DB=...`). `make power-sources` writes the bump feed points from the power
