@@ -62,3 +62,13 @@ slowly, so the run was stopped 26 minutes in, without a database. Routing a few 
 fixed wires of all the others does not converge here; the tool guide's other way, taking up every wire and
 keeping every guide, costs a full detailed route (about two hours for this block). The final database of
 this session is therefore filled from ``drt.odb`` again (``FINAL_SOURCE = drt``), without the timing ECO.
+
+Routing every net again
+-----------------------
+
+The routing stage now takes up the wires of every net and routes them all again from the guides of
+global routing and of the ECO's incremental global routing (commit 6e6d7b9; 239,949 nets taken up). Its
+first run (``eco_r3``), ``make eco_route THREADS=4``, was started beside the sign-off run ``signoff_r2`` with a watch that
+would stop it before the machine swapped hard; the watch stopped it at 6.4 GB of swap, 20 minutes in and
+10% into the first pass (20 GB then), while sign-off's layout-versus-schematic check held most of the
+memory. It has not run to the end, so whether it converges, and the timing it gives, are not known.
