@@ -111,13 +111,16 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
      - The always-on branch passes through two gate cells with their enables tied high. After the tree,
        each branch is delayed at its gate to the latest branch's mean latency (``flow/balance.tcl``).
      - ``runs/cts_first.rst`` (the always-on branch was 290 ps early before balancing) and
-       ``runs/cts_r3.rst`` (now the latest branch, the others delayed about 125 ps to meet it); the
-       port-skew figure of sign-off is not yet made, because the block is not routed
+       ``runs/cts_r3.rst`` (now the latest branch, the others delayed about 125 ps to meet it); sign-off
+       run ``signoff_r2`` on the routed block puts every port register within 42.9 ps of the mean arrival
+       at SS against 52.0 ps (``runs/signoff_r2.rst``), while the own skew over every sink of clk is
+       128.5 ps against 80 ps
    * - R15
      - Two 4 mW correlation banks side by side could pass 3% of static drop.
      - serious
      - The banks stand at least 50 um apart and the grid has M7 straps.
-     - the IR estimate at the floorplan in ``runs/``, then sign-off's ir check
+     - the IR estimate at the floorplan in ``runs/``, then sign-off's ir check: VDD 1.11% and VSS 2.04%
+       in ``signoff_r2`` (``runs/signoff_r2.rst``)
    * - R16
      - The cell estimate was low: about 60,000 at L = 8.
      - serious
@@ -125,8 +128,8 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
      - the cell counts per L in ``runs/``
 
 A second reading of the plan against the requirements found the cases below. The fixes for S1 to S3 add
-ports, which :doc:`interface` specifies under Frame numbers. They are not yet in the RTL or the bench, so
-the three cases stand in ``signoff/pending`` until they are built and their tests pass.
+ports, which :doc:`interface` specifies under Frame numbers. They are in the RTL and the bench since
+commit a64945c, and the tests named below pass, also at gate level in sign-off run ``signoff_r2``.
 
 .. list-table::
    :header-rows: 1

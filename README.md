@@ -19,74 +19,81 @@ and `scripts/layout_png.py` (`make picture-routed`).*
 ## Targets and results
 
 Figures come from the commit that the run names. Only the sign-off command's SIGNOFF PASS signs the block
-off, and the block is not signed off. The last full sign-off run (`signoff_r1`, `runs/signoff_first.rst`)
-was made on commit 6fea3fa, whose RTL is that of 8c05636, on a routed database filled without the timing
-ECO; it ends SIGNOFF FAIL. Since then the RTL carries frame numbers on its streams and registers every
-port pin, and it has been placed, given its clock tree and routed globally and in detail again
-(`place_r6`, `cts_r4`, `grt_r3`, `drt_r2`). Rows marked `signoff_r1` describe the older database until sign-off runs on the new one.
+off, and the block is not signed off. The last full sign-off run, `signoff_r2` (`runs/signoff_r2.rst`,
+its figures in `runs/signoff.csv`, written by `signoff run --record`), was made on commit 1e36f7f, whose RTL is that of a64945c, on the
+routed database of `drt_r2` filled without the timing ECO. It ends SIGNOFF FAIL; nine of its failed checks
+failed only on rows of `signoff/pending` that no longer matched, now removed, and size, rtl, slack and
+electrical stay open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | `tb2` (sign-off bench, d54b724) |
+| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | `signoff_r2` (1e36f7f) |
 | Inter-pass gap | at most 1,000 cycles | 708 cycles | same |
-| Bench, twelve runs, bit-exact against the model | all pass, under 40 s together | all pass, 13.3 s | `tb3` (sign-off bench, 46e9251) |
-| Coverage, lines and branches | 90% each | 99.4% and 98.6% | same |
-| Mutants | 85% of 30 and 70% of 20 caught | 96.7% and 90.0% (survivors 1, 97, 110, each argued in `doc/verification.rst`) | `tb3` |
-| No control output unknown after reset (four-state) | none | none | CI |
+| Bench, twelve runs, bit-exact against the model | all pass, under 40 s together | all pass | same; 13.3 s in `tb3` (46e9251) |
+| Coverage, lines and branches | 90% each | 99.43% and 98.65% | `signoff_r2` |
+| Mutants | 85% of 30 and 70% of 20 caught | 96.7% and 90.0% (survivors argued in `doc/verification.rst`) | same |
+| No control output unknown after reset (four-state) | none | none | own check beside `signoff_r2`; CI |
 | Bench from random starts on the RTL | all pass | 48 of 48 | `random_start_r1` (d54b724) |
-| Gate-level runs from random starts | all pass | 33 of 44 on the synthesized netlist, 22 of 44 on the final one with the old bench; the causes were in the bench (`random_start_r1`); not run again | `gatesim_r1` |
-| Netlist against the RTL | equal | equal to the synthesized netlist (equiv); 8,635 registers differ from the RTL (rtl): missed, not run again | `signoff_r1` |
-| Crossings | listed and structured | missed on the chain-15 scan port and a shift-mode entry; both constraints fixed in 8867ada, not run again | `signoff_r1` |
-| Size | about 50,000 cells; ceiling 150,000 synthesized | 217,212 synthesized: missed | `place_r6` |
+| Gate-level runs from random starts | all pass | all pass on the synthesized and the final netlist, from seeds 1 to 3 and all ones | `signoff_r2` |
+| Final netlist against the synthesized one | equal | equal (28,159 registers) | same |
+| Final netlist against the RTL | equal | outputs, clocks, resets and macro inputs proved; 8,374 of 30,564 registers not proved (38 differ, 929 undecided, 8,336 unmatched): open | same |
+| Crossings | listed and structured | pass | same |
+| Size | about 50,000 cells; ceiling 150,000 synthesized | 217,212 synthesized: missed | `place_r6`, `signoff_r2` |
 | Tap count L | 6 to 10, nearest 50,000 cells | 6 | `runs/taps.rst` |
-| Full scan in 16 chains, one domain each | 16 chains | 15 clk chains and 1 pclk chain; shift simulation passes on `signoff_r1`'s database | CI; own check |
+| Full scan in 16 chains, one domain each | 16 chains | 15 clk chains of 1,789 or 1,790 and 1 pclk chain of 1,308; shift simulation passes through every chain | own check beside `signoff_r2` |
 | Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | +9.7 ps: met | `place_r6` (8867ada) |
-| Setup at 1.0395 ns, SS | at least 0 ps | +42.6 ps on the routed block with extracted wires in the flow (+3.1 ps at 1.0 ns); -191.5 ps on the old routed database, only from `scan_in[15]` | `drt_r2`; `signoff_r1` |
-| Hold, SS, TT and FF, both modes | at least 0 ps | -19.6 ps on the routed block with extracted wires in the flow, before the timing ECO; -114.4 ps at SS and -90.7 ps at FF on the old routed database: missed | `drt_r2`; `signoff_r1` |
-| Port registers against the mean clock arrival | within 5% of the period | 61.2 ps against 52.0 ps (42 of 246): missed | `signoff_r1` |
-| Clock skew over every sink of clk | at most 80 ps | 128.9 ps (own figure, extracted wires): missed | own check on `signoff_r1`'s database |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 72 data pins up to 4.21 ns on the old database; at placement the same slew shows on loads of the single low tie net, and every tied pin now has its own tie cell (`place_r6` onward) | `signoff_r1`; `cts_r4` |
+| Setup at 1.0395 ns, both modes, SS, TT and FF | at least 0 ps | +42.6 ps at SS: met | `signoff_r2` |
+| Hold, both modes, SS, TT and FF | at least 0 ps | -118.8 ps at SS (8 endpoints), -94.8 ps at TT (127), -82.2 ps at FF (340), from `scan_in[0]` and scan links; no timing ECO on this database: missed | same |
+| Port registers against the mean clock arrival | within 5% of the period | 42.9 ps at SS against 52.0 ps: met | same |
+| Clock slew | at most 60 ps | 37.0 ps at TT: met | same |
+| Clock skew over every sink of clk | at most 80 ps | 128.5 ps (own figure, extracted wires): missed | own check on `signoff_r2`'s database |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | slew up to 0.398 ns against 0.32 ns on 41 pins at SS: missed | `signoff_r2` |
 | Global routing overflow | none | none | `grt_r3` |
-| Routing, DRC | no violation | router 0 on the new database (`drt_r2`); on the old one router 0, DRC pass and one open net (the always-on tie net), tied before the last global route since | `drt_r2`; `signoff_r1` |
-| LVS | clean | one open net, the same: missed | same |
-| Static IR drop per rail, bump feed points | at most 3% | VDD 3.17%: missed; VSS 2.77%; feed points now spread over each 16 um bump pad, not run again | same |
-| Power at the workload | (reported) | 99.1 mW at 962 MHz, TT, 31.9 mW of it in the macros | same |
-| Standard-cell idle power | at most 15% of full load | 6.1% | own check on `signoff_r1`'s database |
-| SLVT share | at most 24% at the base | 0.3% at placement; 5.38% on the old final database | `place_r6`; `signoff_r1` |
-| Utilization | 52% | 48.4% at placement; 50.09% on the old final database | `place_r6`; `signoff_r1` |
-| Outline at 52% utilization | near square | core 333.72 x 333.72 um, die 338.04 x 338.04 um (from `signoff_r1`'s 57,886 um2 of cells, taps and macros); not yet in the limits | `signoff_r1` |
+| Routing, DRC, LVS, extraction | clean | router rules, 258 DRC rules, 0 shorts, 0 opens, every net extracted: pass | `signoff_r2` |
+| Static IR drop per rail, bump feed points at 50 um | at most 3% | VDD 1.11%, VSS 2.04%: met | same |
+| Power at the workload | (reported) | 100.6 mW at 962 MHz, TT, 31.9 mW of it in the macros | same |
+| Standard-cell idle power | at most 15% of full load | 7.89% | own check on `signoff_r2`'s database |
+| SLVT share | at most 24% at the base | 1.69% | same |
+| Utilization | 52% | 49.57% (57,324 of 115,644 um2): missed | same |
+| Outline at 52% utilization | near square | die 336.312 x 336.420 um, core 331.992 x 332.100 um (`doc/outline.csv`) | `make outline` on `signoff_r2`'s database |
+
+## RTL freeze
+
+The RTL is frozen at commit a64945c: `rtl/` has not changed since, and `signoff_r2` ran on it. Later RTL
+changes need a reason from a report, a review or a failing test, written in the commit. The outline that
+52% utilization gives on this routed design is a die of 336.312 x 336.420 um around a core of
+331.992 x 332.100 um (2.16 um margin), from 57,324 um2 of cells, taps and macros; it is not yet in the
+limits. The open `rtl` item is in how the netlist's registers pair with the RTL's, not in a known
+functional difference: the gate-level runs pass and equiv proves the final netlist equal to the
+synthesized one.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the bit-exact model, every unit at full size, the frame numbers on the
 streams (review cases S1 to S3), the testbench with twelve runs that pass bit for bit, also from random
-starts, coverage and mutants in CI, the four-state reset run, the constraints in both modes, the flow from
-synthesis to GDS with a saved database after each stage, the CI check of the floorplan and scan targets,
-the scan shift simulation through every chain, and one full sign-off run in both modes at SS, TT and FF,
-read in `runs/signoff_first.rst`. The placed design meets the 1.0 ns gate (R12, `place_r6`), and the tree
-and global routing meet the base period at SS in the flow's estimate.
+starts and at gate level, coverage and mutants in CI and in sign-off, the four-state reset run, the
+constraints in both modes, the flow from synthesis to GDS with a saved database after each stage, the CI
+check of the floorplan and scan targets, the scan shift simulation through every chain, and the full
+sign-off run `signoff_r2` in both modes at SS, TT and FF, read in `runs/signoff_r2.rst`: structure,
+crossings, gate-level runs, routing, DRC, LVS, extraction, IR drop, clocks, power and setup pass on the
+routed base database and GDS. The placed design meets the 1.0 ns gate (R12, `place_r6`).
 
 Open, each with its figure in `signoff/pending`:
-- The new RTL is routed in detail without violation (`drt_r2`), but the timing ECO, fill, GDS and sign-off
-  have not run on it. Every
-  sign-off figure above is from the older database (`signoff_r1`).
-- Gate-level runs: not run again since the bench fixes; the RTL passes from random starts.
-- The netlist-to-RTL check found 8,635 registers whose next states differ on the old database, whose
-  layout is older than its RTL; not run again.
-- One open net on the old database: the always-on gates' tie net. Global routing now ties the enables
-  before its last incremental route.
-- Hold and the port-register and clock skew misses: on the new routed block the ECO's repair takes hold
-  from -19.6 ps to +3.0 ps with 41 buffers, but its routing stage, which now also takes up the nets beside
-  each change (the first ECO stopped on DRT-1231, `runs/eco_first.rst`), has not completed a run
-  (`runs/eco_r2.rst`).
-- IR drop on VDD 3.17% at the east edge on the old database.
+- Hold: -118.8 ps at SS from `scan_in[0]`, and scan links at TT and FF. The flow's own timing reads cut
+  the scan ports, so its repairs never saw the port paths; and the timing ECO's 41 hold buffers have not
+  reached a routed database (`runs/eco_r2.rst`): routing only the nets near the changes left 520
+  violations, a repair round did not converge, and the full reroute of every net from its guides, now the
+  `eco_route` stage, was stopped to give sign-off its memory and has not completed a run.
+- Slew: 41 pins up to 0.398 ns at SS, on one 56-pin net after a replica register, the `test_mode` port's
+  loads and seven bank clock gates.
+- The netlist-to-RTL check leaves 8,374 registers unproved (see the freeze above).
+- Clock skew over every sink of clk, 128.5 ps against 80 ps (own figure): the always-on branch.
+- Utilization 49.57% against 52%; the outline above gives 52%.
 - The block is about four times the planned 50,000 cells and above the sign-off ceiling of 150,000
   synthesized cells (`runs/area.rst`). The router's memory (about 42 GB) follows from the same size.
-- The RTL is not frozen until sign-off has run on this RTL. The outline in the table is what 52% gives on
-  the old routed design; it joins the limits at the freeze.
-- No row in `runs/signoff.csv` yet, so sign-off's record check fails.
-- The requirements' 1.0 GHz ECO revision is not started.
-- CI takes about 50 minutes at four threads (the aim is 20), most of it in global placement and placement
+- The requirements' 1.0 GHz ECO revision is not started; at 1.0 ns the routed block has +3.1 ps setup in
+  the flow's extraction (`drt_r2`).
+- CI takes about 37 minutes at four threads (the aim is 20), most of it in global placement and placement
   of the full block.
 
 ## Running it
