@@ -113,8 +113,22 @@ From the log of ``make own-checks THREADS=2`` on the same final database and ``b
    outline: 344.250 x 344.520 um, 265 pins, utilization 49.57% of 115644.2 um2; at 0.52: die 336.312 x
    336.420 um, core 331.992 x 332.100 um
 
-Not run here
-------------
+Partial run after the rows were removed
+---------------------------------------
 
-The run was not repeated after the stale rows were removed; the statement that the nine checks pass rests
-on each of them failing on its pending row alone, as the report lists.
+Run ``signoff_r2_confirm`` is ``signoff run signoff/pcc.toml --only structure,crossings,clocks,ir,parasitics,record
+-j 8 --out build/signoff/confirm_r2`` on commit 82235e4 (the pending rows removed), on the same database.
+It took 4,497 s::
+
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  crossings    6 of 6 items passed, 168 s
+   PASS  parasitics   3 of 3 items passed, 2363 s
+   PASS  clocks       16 of 16 items passed, 4140 s
+   PASS  ir           2 of 2 items passed, 4497 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: the checks that ran gave no figure
+
+The record check needs the figures of a full run, so it cannot pass under ``--only``; it was a mistake to
+list it there, and its result says nothing about the record. gatesim, lvs and routing were not run again
+after their rows were removed; that they pass rests on ``signoff_r2``, where each failed on its pending row
+alone.

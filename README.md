@@ -23,7 +23,8 @@ off, and the block is not signed off. The last full sign-off run, `signoff_r2` (
 its figures in `runs/signoff.csv`, written by `signoff run --record`), was made on commit 1e36f7f, whose RTL is that of a64945c, on the
 routed database of `drt_r2` filled without the timing ECO. It ends SIGNOFF FAIL; nine of its failed checks
 failed only on rows of `signoff/pending` that no longer matched, now removed, and size, rtl, slack and
-electrical stay open.
+electrical stay open. A partial run after the removal (`signoff_r2_confirm`, commit 82235e4) passes
+structure, crossings, parasitics, clocks and IR; gatesim, LVS and routing were not run again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
