@@ -62,3 +62,7 @@ views_r1,views (base final database),1.0395,,,,,,,249105,LEF GDS netlist own SPE
 bench_i11,signoff --only bench,1.0395,,,,,,,,cases moved to tests/cases (46f5e73): 16 of 16 items pass in 178 s; frame 89124 cycles gap 708
 flow_r3a,rcx (routed on the fixed outline),1.0395,19.0,0.0,-0.0,0,0,,,synthesis 4dbe295 (no -nordff); tree 4024 hold buffers; grt 2780 hold buffers; drt 0 violations in 1:52 at 6 threads 41.7 GB; setup -0.8 ps at 1.0 ns
 flow_r3b,cts,1.0,0.9,0.0,8.1,,,,,make cts from synthesis with -nordff; 3449 hold buffers at the tree stage (7016 in drt_r2); base setup +40.4 ps; stopped before global routing
+flow_r3b,grt,1.0,-12.6,-37.9,5.6,0,,,,make grt THREADS=8 at 87641d7 on the tree of flow_r3b; 3364 hold buffers; base period setup +26.9 ps; 4713 s
+flow_r3b,drt,,,,,,0,,,"7 passes (53010 6037 3316 57 7 7 0) in 3826 s at 12 threads; 1417340 um; peak 42.7 GB"
+flow_r3b,rcx (extracted),1.0395,33.8,0.0,-3.0,,0,,,"hold -3.0 ps at SS on scan_in[13] to u_solver.entry_re[3][159]/SI; setup -5.7 ps at 1.0 ns"
+signoff_r3,signoff (both modes SS TT FF),1.0395,33.8,0.0,-3.0,,0,33349,,"22d4279 on flow_r3b filled without ECO; 6392 s at -j 10; FAIL: ir (VSS 3.36%), clocks (port skew 60.1 ps), electrical (slew 0.342 ns on one 109-load net); open slack (hold -3.0 ps, 1 endpoint); size rtl goals equiv gatesim drc lvs routing pass; skew 120.3 ps, utilization 52.09%, SLVT 2.00%, idle 8.00%"
