@@ -298,14 +298,15 @@ held open, so that the gated flops see the reset. scan_en opens every gate throu
 Every register and memory of clk must arrive within 80 ps of every other, and the layout places the
 gates for that. The always-on pair are ICGx4 cells side by side, so that the pair costs about what one
 unit gate costs. Each memory's gate is an ICGx4 placed beside the memory's clock pin, and the correlation
-wrapper's gate is cloned, with the same enable and test enable, for its second bank 70 um away. Unit gates
-are not cloned: a clone for each far group of a branch's registers left the groups' means up to 65 ps
-apart after balancing, because the long wires above the clones are balanced on estimates
-(``runs/cts_r5.rst``).
+wrapper's gate is cloned, with the same enable and test enable, for its second bank 70 um away. Of the
+unit gates only the regenerator's is cloned, for its 255 registers east of x = 150 um, which the placer
+sets by the ports they feed, 150 to 300 um from the rest of the unit. A clone for every far group of
+every branch left the groups' means up to 65 ps apart (``runs/cts_r5.rst``), while this one clone takes
+the latest sinks of clk off a 200 um buffered wire (``runs/skew_r1.rst``).
 
 The tree is built below each gate with BUFx12 at the root and BUFx4 to BUFx12 below, with clock wires
 estimated on M5 and no latency balancing by the tree builder. A register that the tree builder hangs on a
-buffer that also drives buffers gets a leaf buffer of its own. Each branch is then delayed at its gate to
+buffer that also drives buffers is moved to the nearest leaf buffer below that buffer. Each branch is then delayed at its gate to
 the latest branch's mean latency at SS, and each memory gate's clock pin is moved up its branch, to
 buffers within 80 um of it only, while that brings the memory pin nearer the register mean. The skew is
 measured at the tree stage and after extraction (``scripts/figures/clock_skew.tcl``). The flow's sessions

@@ -1,8 +1,9 @@
 # PCC clock branch balancing
 
 # Name the branch gate that clocks a sink
-# Each unit gate under u_icg_root, and the always-on gate, heads one branch of clk.
-set branch_pattern {^u_icg_(aon|regen|softmap|accum|replica|solver)\.u_icg$}
+# Each unit gate under u_icg_root, its clone for a far group of its registers, and the always-on gate head
+# one branch of clk each.
+set branch_pattern {^u_icg_(aon|regen|softmap|accum|replica|solver)\.u_icg(_far)?$}
 proc branch_of {pin} {
     global branch_pattern
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -35,27 +36,73 @@ proc place_aon_pair {master_name} {
     $root setPlacementStatus PLACED
 }
 
-# Give registers on upper tree buffers a leaf buffer
+# Move registers on upper tree buffers down to the leaves
 # The tree builder hangs a few registers on buffers that also drive buffers, and those registers came
-# 25 to 45 ps early.
-proc buffer_upper_sinks {buffer} {
+# 25 to 45 ps early. A leaf buffer of their own overshot: on flow_r3b those registers came 20 to 53 ps late.
+# Each such register now moves to the nearest leaf buffer in the subtree of the buffer that drove it, so it
+# sits at the leaf level like its neighbours, under the same clock gate. A buffer with no leaf below it
+# (one that drives only clock gates besides its registers) gives them a leaf buffer as before.
+proc tree_loads {inst} {
+    set buffers {}
+    set registers {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $load]} {
+            lappend buffers [$iterm getInst]
+        } elseif {[string match ICG* $load]} {
+            lappend buffers ""
+        } else {
+            lappend registers $iterm
+        }
+    }
+    return [list $buffers $registers]
+}
+proc subtree_leaves {inst} {
+    set leaves {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue node]
+        lassign [tree_loads $node] buffers registers
+        if {[llength $buffers] == 0 && $node ne $inst} {
+            lappend leaves $node
+        }
+        foreach buffer $buffers {
+            if {$buffer ne ""} {
+                lappend queue $buffer
+            }
+        }
+    }
+    return $leaves
+}
+proc hang_upper_sinks {buffer} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set moved 0
     set count 0
     foreach inst [$block getInsts] {
         if {![string match clkbuf* [$inst getName]]} continue
-        set registers {}
-        set buffers 0
-        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set load [[[$iterm getInst] getMaster] getName]
-            if {[string match BUF* $load] || [string match ICG* $load]} {
-                incr buffers
-            } else {
-                lappend registers $iterm
+        lassign [tree_loads $inst] buffers registers
+        if {[llength $buffers] == 0 || [llength $registers] == 0} continue
+        set leaves [subtree_leaves $inst]
+        if {[llength $leaves]} {
+            foreach iterm $registers {
+                lassign [[$iterm getInst] getLocation] x y
+                set best ""
+                foreach leaf $leaves {
+                    lassign [$leaf getLocation] lx ly
+                    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $leaf
+                        set best_distance $distance
+                    }
+                }
+                $iterm disconnect
+                $iterm connect [[$best findITerm Y] getNet]
+                incr moved
             }
+            continue
         }
-        if {$buffers == 0 || [llength $registers] == 0} continue
         set sum_x 0.0
         set sum_y 0.0
         set pins {}
@@ -71,7 +118,51 @@ proc buffer_upper_sinks {buffer} {
             -buffer_name clk_leaf_$count -net_name clk_leaf_net_$count
         incr count
     }
-    puts "leaf buffers: $count"
+    puts "upper sinks: $moved moved to leaves, $count leaf buffers"
+}
+
+# Give the far group of a unit's registers a clone of the unit's gate
+# The regenerator's registers lie in the north-west but for about 250 that the placer set 150 to 300 um east,
+# by the ports they feed. The tree builder reached them from its west subtree through 200 um of buffered
+# wire, so they came 34 ps late on average and up to 88 ps at the tree stage, the latest sinks of clk. A
+# clone with the same clock, enable and test enable, set at the group's centroid, heads a small tree of
+# its own, which the branch balancing then delays to the others' mean. The group is every register of the
+# gate east of the given line.
+proc clone_far_gate {gate_name east_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set gate [$block findInst $gate_name]
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {$x < $east_um * $dbu} continue
+        lappend far $iterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    if {[llength $far] == 0} {
+        error "clone_far_gate: $gate_name has no register east of $east_um um"
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "${gate_name}_far"]
+    foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clock_net [odb::dbNet_create $block "${gate_name}_far_gclk"]
+    $clock_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clock_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $clock_net
+    }
+    set x [expr {int($sum_x / [llength $far])}]
+    set y [expr {int($sum_y / [llength $far])}]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    puts [format "far gate %s at %.1f %.1f um for %d registers" [$clone getName] [expr {double($x) / $dbu}] \
+        [expr {double($y) / $dbu}] [llength $far]]
 }
 
 # Measure the mean slow-corner latency of each branch

@@ -15,6 +15,7 @@ set_dont_use [get_lib_cells $flow_dont_use]
 set gate_master ICGx4_ASAP7_75t_L
 place_memory_gates $gate_master
 place_aon_pair $gate_master
+clone_far_gate u_icg_regen.u_icg 150
 detailed_placement
 
 # Build the tree below each clock gate
@@ -34,7 +35,7 @@ estimate_parasitics -placement
 
 # Time the built tree and balance its memories and branches
 read_tree_constraints $gate_period
-buffer_upper_sinks BUFx4_ASAP7_75t_L
+hang_upper_sinks BUFx4_ASAP7_75t_L
 balance_branches BUFx4_ASAP7_75t_L 3
 hoist_memory_gates 80
 detailed_placement

@@ -9,8 +9,8 @@ written in SystemVerilog and implemented with the project's own Yosys and OpenRO
 
 ![Routed block](runs/routed.png)
 
-*Run `flow_r3a` (stage scripts of commit 578a20f on a tree built with synthesis from 4dbe295): the
-block routed in detail with no violation on the fixed outline, 336.312 x 336.420 um. The grey bars are the
+*Run `flow_r3b` (stage scripts of commit 87641d7, final synthesis): the block routed in detail with no
+violation on the fixed outline, 336.312 x 336.420 um, the database of sign-off run `signoff_r3`. The grey bars are the
 nine SRAM macros (frame banks south-west, moment banks south-east, correlation and own-symbol banks north).
 Registers are coloured by unit: accumulators blue, solver red, regenerator green, replica orange, soft
 mapper purple, APB brown, input ports pink; other cells are light grey. Drawn by
@@ -19,48 +19,47 @@ mapper purple, APB brown, input ports pink; other cells are light grey. Drawn by
 ## Targets and results
 
 Figures come from the commit that the run names. Only the sign-off command's SIGNOFF PASS signs the block
-off, and the block is not signed off. The last full sign-off run, `signoff_r2` (`runs/signoff_r2.rst`,
-its figures in `runs/signoff.csv`), was made on commit 1e36f7f, on the routed database of `drt_r2`, the
-former outline, filled without the timing ECO. It ends SIGNOFF FAIL on size, rtl, slack and electrical
-(size has since closed under the corrected limits).
+off, and the block is not signed off. The last full sign-off run, `signoff_r3` (`runs/signoff_r3.rst`, its
+figures in `runs/signoff.csv`), was `make signoff` on commit 22d4279, on the routed database of
+`flow_r3b` (the fixed outline and the final synthesis, filled without a timing ECO). It ends SIGNOFF FAIL:
+24 checks pass, among them size, rtl and the die-area goal; ir, clocks and electrical fail and slack is
+open, each on one cause listed below and in `signoff/pending`.
 
-Since then the flow has been reworked at the cause of each miss, and the table's lines marked *rework*
-come from runs of the reworked flow on the fixed outline (`runs/flow_r3.rst`), none of which has been
-through sign-off yet: `flow_r3a` was routed in detail and extracted by the flow, and `flow_r3b`, built
-from the final synthesis, reached the tree stage. A full rebuild and sign-off of commit 578a20f or later
-is the next run.
+After that run, the tree and global-route stages changed to mend the clock skew (`runs/skew_r1.rst`):
+the change reads 70.6 ps at the tree stage against 95.6 ps, and has not been routed. A database built
+from the current commit therefore differs from the one the table's figures come from.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | `signoff_r2` (1e36f7f) |
+| Frame throughput | at most 91,000 cycles (`bench_frame_cycles`) | 89,124 cycles | `signoff_r3` (22d4279) |
 | Inter-pass gap | at most 1,000 cycles | 708 cycles | same |
-| Bench, twelve runs, bit-exact against the model | all pass, under 40 s together | all pass | same; 13.3 s in `tb3` (46e9251) |
-| Coverage, lines and branches | 90% each | 99.43% and 98.65% | `signoff_r2` |
-| Mutants | 85% of 30 and 70% of 20 caught | 96.7% and 90.0% (survivors argued in `doc/verification.rst`) | same |
-| No control output unknown after reset (four-state) | none | none | own check beside `signoff_r2`; CI |
+| Bench, twelve runs, bit-exact against the model | all pass, under 40 s together | all pass | `signoff_r3`; 13.3 s in `tb3` (46e9251) |
+| Coverage, lines and branches | 90% each | pass (99.43% and 98.65% on `signoff_r2`) | `signoff_r3` |
+| Mutants | 85% of 30 and 70% of 20 caught | pass (96.7% and 90.0% on `signoff_r2`; survivors argued in `doc/verification.rst`) | `signoff_r3` |
+| No control output unknown after reset (four-state) | none | none | own check beside `signoff_r3`; CI |
 | Bench from random starts on the RTL | all pass | 48 of 48 | `random_start_r1` (d54b724) |
-| Gate-level runs from random starts | all pass | all pass on the synthesized and the final netlist, from seeds 1 to 3 and all ones | `signoff_r2` |
-| Final netlist against the synthesized one | equal | equal (28,159 registers) | same |
-| Final netlist against the RTL | equal | 8,374 of 30,564 registers unproved on `signoff_r2`'s database (names lost in synthesis); *rework*: every item passes on the floorplan database of the fixed synthesis, 714 multiplier registers settled by random runs (`rtl_h2`, `runs/rtl_r3.rst`); final database not yet rebuilt | `signoff_r2`; `rtl_h2` (5359133) |
-| Crossings | listed and structured | pass | same |
-| Size | about 220,000 cells, corrected at the first synthesis from about 50,000 (`doc/plan.rst`, Tap count); ceiling 440,000 | 217,212 synthesized: met | `place_r6`, `signoff_r2` |
+| Gate-level runs from random starts | all pass | all pass on the synthesized and the final netlist | `signoff_r3` |
+| Final netlist against the synthesized one | equal | equal | `signoff_r3` |
+| Final netlist against the RTL | equal | every register proved (8,374 of 30,564 unproved on `signoff_r2`, fixed in synthesis, `runs/rtl_r3.rst`): met | `signoff_r3` |
+| Crossings | listed and structured | pass | `signoff_r3` |
+| Size | about 220,000 cells, corrected at the first synthesis from about 50,000 (`doc/plan.rst`, Tap count); ceiling 440,000 | 217,351: met | `signoff_r3` |
 | Tap count L | 6 to 10, nearest the planned size | 6 | `runs/taps.rst` |
-| Full scan in 16 chains, one domain each | 16 chains | 15 clk chains of 1,789 or 1,790 and 1 pclk chain of 1,308; shift simulation passes through every chain | own check beside `signoff_r2` |
+| Full scan in 16 chains, one domain each | 16 chains | 16 chains, longest 1,786 flops; shift simulation passes through every chain | own check beside `signoff_r3` |
 | Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | +9.7 ps: met | `place_r6` (8867ada) |
-| Setup at 1.0395 ns, both modes, SS, TT and FF | at least 0 ps | +42.6 ps at SS on `signoff_r2`; *rework*: +19.0 ps in the flow's own extraction, -0.8 ps at 1.0 ns | `signoff_r2`; `flow_r3a` |
-| Hold, both modes, SS, TT and FF | at least 0 ps | -118.8 ps at SS from `scan_in[0]` on `signoff_r2`; *rework*: -0.0 ps at SS, TT and FF in the flow's own extraction with the scan ports timed (not yet signed off) | `signoff_r2`; `flow_r3a` (578a20f) |
-| Port registers against the mean clock arrival | within 5% of the period | 42.9 ps at SS against 52.0 ps: met | same |
-| Clock slew | at most 60 ps | 37.0 ps at TT: met | same |
-| Clock skew over every sink of clk | at most 80 ps | 128.5 ps on `signoff_r2`; *rework*: 95.6 ps at the tree stage (`flow_r3b`) and 141.6 ps after extraction (`flow_r3a`, latest `u_regen.token_j`, earliest `u_ingress.u_frame2.wdata_q`): missed | own figure |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | slew up to 0.398 ns against 0.32 ns on 41 pins at SS on `signoff_r2`; *rework*: memory clock pins 69 to 72 ps at the tree stage (`runs/cts_r5.rst`), test_mode freed for repair; not yet signed off | `signoff_r2` |
-| Global routing overflow | none | none | `grt_r3`; `flow_r3a` |
-| Routing, DRC, LVS, extraction | clean | router rules, 258 DRC rules, 0 shorts, 0 opens on `signoff_r2`; *rework*: the router ends with 0 violations (`flow_r3a`) | `signoff_r2`; `flow_r3a` |
-| Static IR drop per rail, bump feed points at 50 um | at most 3% | VDD 1.11%, VSS 2.04%: met | same |
-| Power at the workload | (reported) | 100.6 mW at 962 MHz, TT, 31.9 mW of it in the macros | same |
-| Standard-cell idle power | at most 15% of full load | 7.89% | own check on `signoff_r2`'s database |
-| SLVT share | at most 24% at the base | 1.69% | same |
-| Utilization | 50 to 54% | 49.57% on `signoff_r2`; *rework*: 50.9% placed on the fixed outline (`flow_r3b`), not yet measured routed | own figure |
-| Outline at 52% utilization | die at most 113,150 um2 (goal in the limits) | the flow now floorplans the 336.312 x 336.420 um die (113,142 um2) with every bus in bit order (`runs/floorplan_r3.rst`); not yet signed off | `floorplan_r3` |
+| Setup at 1.0395 ns, both modes, SS, TT and FF | at least 0 ps | +33.8 ps at SS: met (-5.7 ps at 1.0 ns in the flow's extraction) | `signoff_r3` |
+| Hold, both modes, SS, TT and FF | at least 0 ps | -3.0 ps at SS on 1 of 56,745 endpoints (`scan_in[13]`), met at TT and FF (-118.8 ps at SS on `signoff_r2`): missed | `signoff_r3` |
+| Port registers against the mean clock arrival | within 5% of the period | 60.1 ps at SS and 54.9 ps at TT against 52.0 ps on 2 of 170 (`u_regen.token_j`): missed | `signoff_r3` |
+| Clock slew | at most 60 ps | pass | `signoff_r3` |
+| Clock skew over every sink of clk | at most 80 ps | 120.3 ps after the flow's extraction (latest `u_regen.token_j[0][8]`, earliest `u_ingress.r0_q[8]`): missed; the change after it reads 70.6 ps at the tree stage, not routed (`runs/skew_r1.rst`) | own figure on `flow_r3b`; `skew_t4` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | slew up to 0.342 ns against 0.32 ns on 29 loads of one 109-load net at SS (41 pins on three causes on `signoff_r2`): missed | `signoff_r3` |
+| Global routing overflow | none | none | `flow_r3b` |
+| Routing, DRC, LVS, extraction | clean | pass; the router ends with 0 violations | `signoff_r3`; `flow_r3b` |
+| Static IR drop per rail, bump feed points at 50 um | at most 3% | VDD passes, VSS 3.36% at the east edge: missed (VSS bumps of the east column fall off the fixed die) | `signoff_r3` |
+| Power at the workload | (reported) | 100.64 mW at 962 MHz, TT | `signoff_r3` |
+| Standard-cell idle power | at most 15% of full load | 8.00% | own check on `flow_r3b`'s final database |
+| SLVT share | at most 24% at the base | 2.00% | same |
+| Utilization | 50 to 54% | 52.09% | same |
+| Outline at 52% utilization | die at most 113,150 um2 (goal in the limits) | 336.312 x 336.420 um (113,142 um2), every bus in bit order: met | `signoff_r3` |
 
 ## RTL freeze
 
@@ -72,26 +71,29 @@ of 336.312 x 336.420 um around a core of 331.992 x 332.100 um, and the pins in t
 
 ## What is closed and what is open
 
+Figures here come from `signoff_r3` on commit 22d4279 and the own checks beside it.
+
 Closed: the specification (`doc/`), the bit-exact model, every unit at full size, the testbench with
 twelve runs that pass bit for bit, also from random starts and at gate level, coverage and mutants, the
 four-state reset run, the constraints in both modes, the flow from synthesis to GDS with a saved database
 after each stage, the scan shift simulation through every chain, the size under the corrected limits,
-the floorplan on the fixed outline with the final pin order and its CI check, the synthesis that keeps
-register names, the hold repair with the scan ports timed at SS, TT and FF (met in the flow's own
-extraction of `flow_r3a`), the placement of memory and always-on clock gates (memory clock slew 69 to
-72 ps), the incremental ECO routing on a 33,451-cell test block (`runs/eco_r4.rst`), the hand-off views
-(`make views`, `runs/views_r1.rst`), the 1.0 GHz revision's sign-off configuration and ECO round script,
-and `doc/integration.rst`.
+the floorplan on the fixed outline with the final pin order and its CI check (die-area goal met), the
+synthesis that keeps register names (every register proved equal to the RTL), setup at the base period,
+utilization, SLVT share, idle power, routing, DRC and LVS, the incremental ECO routing on a 33,451-cell
+test block (`runs/eco_r4.rst`), the hand-off views (`make views`, `runs/views_r1.rst`), the 1.0 GHz
+revision's sign-off configuration and ECO round script, and `doc/integration.rst`.
 
-Open, each in `signoff/pending` with its figure:
-- No sign-off run has been made on the fixed outline. The next run is a rebuild of commit 578a20f or later
-  to GDS and `make signoff`; the goal on the die area, hold, slew and the RTL pairing close only there.
-- Clock skew: 95.6 ps at the tree stage and 141.6 ps after extraction against 80 ps. The regenerator's far
-  group of registers (`u_regen.token_j`) is the latest sink, and the branches shift apart by different
-  amounts between the M5 estimate of the tree stage and the routed wires.
-- The timing ECO has not reached a routed database of the whole block: its routing needs about the
-  router's 41 GB, which was not free beside the other runs of this session.
-- The 1.0 GHz revision has run only its timing read (setup +3.1 ps at SS at 1.0 ns on `drt_r2`).
+Open, each in `signoff/pending` with its figure and cause:
+- Hold: -3.0 ps at SS on one scan input path. A timing ECO would mend it, but the ECO's routing needs the
+  41 GB of a detailed route, which the route and then the sign-off run held in this session.
+- Slew: one 109-load net driven by a placement repair buffer; the flow sets no fanout limit.
+- Port-register skew (60.1 ps against 52.0 ps) and the clock skew figure (120.3 ps against 80 ps): the
+  regenerator's east registers and the branch balance on the M5 estimate. The change of
+  `runs/skew_r1.rst` is in the flow (70.6 ps at the tree stage) and needs a rebuild to be judged routed.
+- VSS IR drop 3.36% at the east edge, where the VSS bumps of the east column fall off the fixed die.
+- The timing ECO has not reached a routed database of the whole block.
+- The 1.0 GHz revision has run only its timing read (setup +3.1 ps at SS at 1.0 ns on `drt_r2`), and
+  release 1.0 is not declared.
 - CI passed on a clean clone at commit 578a20f in 1,727 s (29 minutes) with its checks side by side,
   measured beside two other flow runs; the aim is 20 minutes.
 
