@@ -155,6 +155,18 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
      - minor
      - The ECO repairs data paths only, and no ECO round changes a clock net, gate or balance buffer.
      - sign-off's clocks check on the final database, and the frozen check of the 1.0 GHz revision
+   * - R20
+     - The regenerator's gate clone (``runs/skew_r1.rst``) keeps the gating function and the idle power,
+       and its line at x = 150 um falls in the gap between the unit's two groups, so no dense group is
+       split. The risk of R18 remains on the paths from the west group into the 255 east registers and
+       on scan links, since the chains are stitched before the clone exists. These paths share only the
+       net above both gates, and the clone was balanced on the M5 estimate only.
+     - minor (serious if the clone's mean drifts after extraction)
+     - The clone is kept, as the exception to R17. Still open: a guard that stops the tree stage when
+       registers lie near the line, and an own scan segment for the east group.
+     - a routed and extracted rebuild with the skew figure within 80 ps, the two regenerator means within
+       10 ps at SS and FF, setup at 1.0 ns and hold at FF on the cross-gate paths, and the port registers
+       (``u_regen.token_j``) within 52 ps in sign-off's clocks check; not yet run
 
 A second reading of the plan against the requirements found the cases below. The fixes for S1 to S3 add
 ports, which :doc:`interface` specifies under Frame numbers. They are in the RTL and the bench since

@@ -89,7 +89,8 @@ Open, each in `signoff/pending` with its figure and cause:
 - Slew: one 109-load net driven by a placement repair buffer; the flow sets no fanout limit.
 - Port-register skew (60.1 ps against 52.0 ps) and the clock skew figure (120.3 ps against 80 ps): the
   regenerator's east registers and the branch balance on the M5 estimate. The change of
-  `runs/skew_r1.rst` is in the flow (70.6 ps at the tree stage) and needs a rebuild to be judged routed.
+  `runs/skew_r1.rst` is in the flow (70.6 ps at the tree stage) and needs a rebuild to be judged routed;
+  its review row R20 (`doc/design_review.rst`) lists the cross-gate paths to report in that rebuild.
 - VSS IR drop 3.36% at the east edge, where the VSS bumps of the east column fall off the fixed die.
 - The timing ECO has not reached a routed database of the whole block.
 - The 1.0 GHz revision has run only its timing read (setup +3.1 ps at SS at 1.0 ns on `drt_r2`), and
