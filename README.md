@@ -95,8 +95,9 @@ Open, each in `signoff/pending` with its figure and cause:
 - The timing ECO has not reached a routed database of the whole block.
 - The 1.0 GHz revision has run only its timing read (setup +3.1 ps at SS at 1.0 ns on `drt_r2`), and
   release 1.0 is not declared.
-- CI passed on a clean clone at commit 578a20f in 1,727 s (29 minutes) with its checks side by side,
-  measured beside two other flow runs; the aim is 20 minutes.
+- CI passed on a clean clone at commit 1747c3b in 1,680 s (28 minutes) with its checks side by side and
+  no other large run beside it; the aim is 20 minutes. The flow chain to placement (about 25 minutes,
+  global placement 578 s) and the mutants (1,054 s) set that time.
 
 ## Running it
 
