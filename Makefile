@@ -38,7 +38,7 @@ pdn: floorplan
 	$(call stage,pdn,$(BUILD_DIR)/floorplan.stamp flow/pdn.tcl $(SETTINGS),$(OPENROAD) flow/pdn.tcl,$(BUILD_DIR)/pdn.odb)
 
 ir: pdn
-	$(call stage,ir,$(BUILD_DIR)/pdn.stamp flow/ir.tcl $(SETTINGS),$(OPENROAD) flow/ir.tcl,$(BUILD_DIR)/ir_pdn.txt)
+	$(call stage,ir,$(BUILD_DIR)/pdn.stamp flow/ir.tcl flow/bumps.tcl $(SETTINGS),$(OPENROAD) flow/ir.tcl,$(BUILD_DIR)/ir_pdn.txt)
 	@cat $(BUILD_DIR)/ir_pdn.txt
 
 scan: pdn

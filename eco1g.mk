@@ -9,7 +9,7 @@ ECO_START_DB = $(if $(filter 1,$(ECO_ROUND)),$(BUILD_DIR)/final.odb,$(ECO_DIR)/$
 ECO_START_SPEF = $(if $(filter 1,$(ECO_ROUND)),$(FINAL_SPEF),$(ECO_DIR)/$(ECO_LAST).spef)
 ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_ROUND=$(ECO_ROUND) ECO_START_DB=$(ECO_START_DB) ECO_START_SPEF=$(ECO_START_SPEF)
 
-.PHONY: eco1g eco1g-report eco1g-final eco1g-figures
+.PHONY: eco1g eco1g-report eco1g-placed eco1g-final eco1g-figures
 
 # Run one round of the ECO on the base's final database or the last round's
 eco1g:
@@ -19,13 +19,23 @@ eco1g:
 	    || { tail -n 20 $(ECO_DIR)/$(ECO_STAGE).log; echo "eco1g: round $(ECO_ROUND) failed"; exit 1; }
 	@cat $(ECO_DIR)/$(ECO_STAGE)_report.txt
 
+# Run the round script partly: $(1) target, $(2) environment switch, $(3) log suffix
+define eco_partial
+	@mkdir -p $(ECO_DIR)
+	$(ECO_ENV) $(2)=1 openroad -threads $(ECO_THREADS) -exit -no_init flow/eco1g.tcl \
+	    > $(ECO_DIR)/$(ECO_STAGE)_$(3).log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/$(ECO_STAGE)_$(3).log; echo "$(1): failed"; exit 1; }
+	@cat $(ECO_DIR)/$(ECO_STAGE)_report.txt
+endef
+
 # Time the start at 1.0 ns without repairing it
 eco1g-report:
-	@mkdir -p $(ECO_DIR)
-	$(ECO_ENV) ECO_REPORT_ONLY=1 openroad -threads $(ECO_THREADS) -exit -no_init flow/eco1g.tcl \
-	    > $(ECO_DIR)/$(ECO_STAGE)_timing.log 2>&1 \
-	    || { tail -n 20 $(ECO_DIR)/$(ECO_STAGE)_timing.log; echo "eco1g-report: failed"; exit 1; }
-	@cat $(ECO_DIR)/$(ECO_STAGE)_report.txt
+	$(call eco_partial,eco1g-report,ECO_REPORT_ONLY,timing)
+
+# Run one round up to its placement and judge it on the estimate, without routing
+# Routing a round needs the memory of a detailed route; this trial fits beside other runs.
+eco1g-placed:
+	$(call eco_partial,eco1g-placed,ECO_PLACED_ONLY,placed)
 
 # Fill the last round and stream it out, as the base's final stage does
 eco1g-final:

@@ -266,15 +266,25 @@ Static IR drop
 --------------
 
 ``make ir`` solves each rail at the floorplan with the macro powers of the requirements (3 mW per 2048x39,
-4 mW per 256x128, 2 mW per 256x64, 28 mW in all) and no standard-cell power. Each rail is fed at bump
-points on a 50 um pitch, VSS offset from VDD by half a pitch, at the nearest strap node. Sign-off's IR
-check is fed from ``signoff/power_sources.toml``, which ``make power-sources`` writes from the grid: there
-each bump is a 16 um pad that joins every M9 strap of its rail beneath it, with a feed point every 4 um
-along that strap under the pad, and a pad that covers none of its rail's straps feeds the nearest point. The limit is 3 %
-of 0.63 V per rail. On the fixed outline the drop is 1.34 % on VDD and 1.75 % on VSS (run
-``floorplan_r3``). VSS loses its north row and east column of bumps (at 337.5 um), which lay on the former
-344.3 x 344.5 um die, so it has 36 bumps instead of 49 and its drop rose from 1.55 %. The figures are estimates, because the macro powers are the requirements'
-estimates and the cells draw nothing yet. Sign-off's own IR check on the routed block decides.
+4 mW per 256x128, 2 mW per 256x64, 28 mW in all) and no standard-cell power. Each rail is fed by a bump
+every 50 um in x and y, VSS half a pitch from VDD in both directions, at the nearest strap node. The bump
+array is centred on the die (``flow/bumps.tcl``): the two rails together form a 25 um lattice whose first
+VDD bump lies 5.656 um from the west edge and 5.710 um from the south edge, as far inside as the last VSS
+bump lies from the east and north edges, so each rail has 49 bumps. Every bump then lies over an M9 strap
+of its own rail (straps on a 25 um pitch, VDD at 2.0 um and VSS at 5.2 um in each period).
+
+Sign-off's IR check is fed from ``signoff/power_sources.toml``, which ``make power-sources`` writes from the
+grid at the same sites: each bump is a 16 um pad that joins every M9 strap of its rail beneath it, with a
+feed point every 4 um along that strap under the pad, and a pad that covers none of its rail's straps
+feeds the nearest point. The limit is 3 % of 0.63 V per rail.
+
+The array used to start a quarter pitch (12.5 um) in from the lower-left corner. On the fixed outline that
+left the VSS row and column at 337.5 um off the die (36 VSS bumps against 49 VDD), and put every VDD pad
+between two VDD straps, so that each VDD bump fed one point. Sign-off read 3.36 % on VSS at the east edge
+(run ``signoff_r3``). With the centred array the floorplan estimate is 0.67 % on VDD and 0.75 % on VSS
+(1.34 % and 1.75 % before), and sign-off's IR check on the routed database of ``flow_r3b`` reads 0.88 % on
+VDD and 0.85 % on VSS (run ``ir_r1``, ``runs/ir_r1.rst``). The floorplan figures are estimates, because
+the macro powers are the requirements' estimates and the cells draw nothing yet.
 
 Checks
 ------

@@ -220,10 +220,14 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, whose pins are the M9 straps: 1.6 um wide on a 25 um pitch.
-The grid was checked with a bump of each rail every 50 um, VSS offset from VDD by half a pitch, each a
-16 um pad over the straps of its rail. The static drop at the workload's power was 1.11% on VDD and
-2.04% on VSS against a limit of 3% (run ``signoff_r2``), so your bumps must be at least as dense. The
-feed points used are in ``signoff/power_sources.toml``, which ``make power-sources`` writes from the grid.
+The grid was checked with a bump of each rail every 50 um in x and y, VSS half a pitch from VDD in both
+directions, each a 16 um pad over the straps of its rail. The array is centred on the block: place the
+block so that a VDD bump lies at (5.656, 5.710) um from its lower-left die corner, and the others follow
+at 25 um steps, alternating rails on the diagonal. Each bump then lies over an M9 strap of its own rail,
+49 per rail. On the routed block of ``flow_r3b`` the static drop at the workload's power was 0.88 % on
+VDD and 0.85 % on VSS against a limit of 3 % (run ``ir_r1``), so your bumps must be at least as dense and
+over the straps of their rail. The feed points used are in ``signoff/power_sources.toml``, which ``make
+power-sources`` writes from the grid (``flow/bumps.tcl`` gives the sites).
 The block draws 100.6 mW at 962 MHz at TT in the bench's workload, 31.9 mW of it in the SRAMs.
 
 Streams at the ports

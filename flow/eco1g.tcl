@@ -13,6 +13,7 @@ set stage eco1g_r$round
 set start_db $::env(ECO_START_DB)
 set start_spef $::env(ECO_START_SPEF)
 set report_only [expr {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY) eq "1"}]
+set placed_only [expr {[info exists ::env(ECO_PLACED_ONLY)] && $::env(ECO_PLACED_ONLY) eq "1"}]
 set route_script [expr {[info exists ::env(ECO_ROUTE_SCRIPT)] ? $::env(ECO_ROUTE_SCRIPT) : "flow/eco_route_procs.tcl"}]
 set slvt_cap_pct 28.0
 set change_cap_pct 4.0
@@ -134,8 +135,11 @@ set_case_analysis 0 [get_ports scan_en]
 set added 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] || [[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} continue
-    if {[string match eco1g_* $name]} continue
+    # Macros, taps and fill are outside the snapshot: without the first test the SRAM macros were renamed
+    # too (the trial on flow_r3b, runs/eco1g_t1.rst).
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[dict exists $before $name] || [string match eco1g_* $name]} continue
     $inst rename eco1g_r${round}_$added
     incr added
 }
@@ -239,6 +243,12 @@ if {[llength $over]} {
     say "stopped before routing: [join $over {, }]; no database written"
     close $report
     exit 1
+}
+
+if {$placed_only} {
+    say "placed only: the round is judged on the placement estimate; no routing, no database written"
+    close $report
+    exit
 }
 
 # Take up the wires of every net on a changed cell

@@ -21,13 +21,18 @@ estimate_parasitics -global_routing
 puts [format "global route: setup wns %.1f ps, hold wns %.1f ps" \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 global_route -start_incremental
+# The placement stage's flow-only fanout limit, for the same reason (see flow/place.tcl)
+set_max_fanout 48 [current_design]
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin 5 -max_utilization $max_repair_util -repair_tns 100 -max_iterations 300
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 # Hold keeps 15 ps for what extraction takes: on drt_r2 the routed wires cost up to 12 ps at FF and
 # 15 ps at TT on 99% of the scan links under 30 ps of slack, and 18 to 27 ps on the other endpoints
-# (runs/hold_margin_r1.rst). The rarer larger losses are left to the timing ECO.
-set grt_hold_margin_ps 15
+# (runs/hold_margin_r1.rst). On flow_r3b the repair left the worst endpoint (scan_in[13] to a solver
+# register's SI) at 15 ps; legalization and the last incremental route took 9.4 ps of that and the
+# extraction 8.6 ps more, to -3.0 ps at SS (runs/signoff_r3.rst). The margin is 22 ps so that a loss of 18
+# ps leaves some slack. The rarer larger losses are left to the timing ECO.
+set grt_hold_margin_ps 22
 repair_timing -hold -hold_margin $grt_hold_margin_ps -setup_margin 0 -max_utilization $max_repair_util
 detailed_placement
 global_connect

@@ -19,17 +19,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Write bump points on a 50 um pitch for each rail, VSS offset by half a pitch
+# Write the bump points of each rail (flow/bumps.tcl)
+source flow/bumps.tcl
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set die_w [expr {[$die xMax] / double($dbu)}]
 set die_h [expr {[$die yMax] / double($dbu)}]
-foreach {net volts shift} [list VDD $supply_volts 0.0 VSS 0.0 [expr {$bump_pitch / 2}]] {
+set sites [bump_sites $die_w $die_h $bump_pitch]
+foreach {net volts} [list VDD $supply_volts VSS 0.0] {
     set out [open $build_dir/bumps_$net.csv w]
-    for {set x [expr {$bump_pitch / 4 + $shift}]} {$x < $die_w} {set x [expr {$x + $bump_pitch}]} {
-        for {set y [expr {$bump_pitch / 4 + $shift}]} {$y < $die_h} {set y [expr {$y + $bump_pitch}]} {
-            puts $out [format "%.3f,%.3f,0.5,%.3f" $x $y $volts]
-        }
+    foreach site [dict get $sites $net] {
+        lassign $site x y
+        puts $out [format "%.3f,%.3f,0.5,%.3f" $x $y $volts]
     }
     close $out
 }

@@ -25,6 +25,12 @@ estimate_parasitics -placement
 # next read of the constraints holds them again.
 unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs
+# Flow-only fanout limit of 48 loads, not part of the block's constraints: on flow_r3b this repair left a
+# BUFx10 driving 109 loads spread over the block, whose slew the global-route estimate put within 20% of
+# the limit and the extraction put 7% over it at the loads (runs/signoff_r3.rst). 157 signal nets had more
+# than 48 loads at placement, 34 more than 64; the repair splits them into local groups.
+set flow_max_fanout 48
+set_max_fanout $flow_max_fanout [current_design]
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 estimate_parasitics -placement
 
