@@ -145,12 +145,17 @@ foreach inst [$block getInsts] {
 }
 
 # Place the new and resized cells
-# Every other cell is locked, so that the legalizer moves only the changed ones.
+# Every other cell is locked, so that the legalizer moves only the changed ones. A resized cell of the
+# same width (a Vt swap) keeps its site and is locked too, because the frozen placement counts every base
+# cell that moves.
+set db [ord::get_db]
 set sized [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    set old_master [$db findMaster [lindex [dict get $before $name] 0]]
+    set new_master [$inst getMaster]
+    if {[$old_master getName] ne [$new_master getName] && [$old_master getWidth] != [$new_master getWidth]} {
         dict set sized $name 1
     }
 }

@@ -66,8 +66,9 @@ flow_r3b,grt,1.0,-12.6,-37.9,5.6,0,,,,make grt THREADS=8 at 87641d7 on the tree 
 flow_r3b,drt,,,,,,0,,,"7 passes (53010 6037 3316 57 7 7 0) in 3826 s at 12 threads; 1417340 um; peak 42.7 GB"
 flow_r3b,rcx (extracted),1.0395,33.8,0.0,-3.0,,0,,,"hold -3.0 ps at SS on scan_in[13] to u_solver.entry_re[3][159]/SI; setup -5.7 ps at 1.0 ns"
 signoff_r3,signoff (both modes SS TT FF),1.0395,33.8,0.0,-3.0,,0,33349,,"22d4279 on flow_r3b filled without ECO; 6392 s at -j 10; FAIL: ir (VSS 3.36%), clocks (port skew 60.1 ps), electrical (slew 0.342 ns on one 109-load net); open slack (hold -3.0 ps, 1 endpoint); size rtl goals equiv gatesim drc lvs routing pass; skew 120.3 ps, utilization 52.09%, SLVT 2.00%, idle 8.00%"
-flow_r4,place,1.0,10.1,0.0,,,,32054,229781,"make grt THREADS=8 from placement at the commit that adds a flow-only fanout limit of 48 (166 fanout violations repaired, 909 buffers in 381 nets); 266 s; utilization 0.509"
-flow_r4,cts,1.0,10.1,0.0,7.1,,,,,"gate clone u_icg_regen.u_icg_far at (258.7 187.9) for 255 registers; 3295 hold buffers; base setup +49.6 ps; 1744 s"
+flow_r4a,place,1.0,10.1,0.0,,,,32054,229781,"make grt THREADS=8 from placement at the commit that adds a flow-only fanout limit of 48 (166 fanout violations repaired, 909 buffers in 381 nets); 266 s; utilization 0.509"
+flow_r4a,cts,1.0,10.1,0.0,7.1,,,,,"gate clone u_icg_regen.u_icg_far at (258.7 187.9) for 255 registers; 3295 hold buffers; base setup +49.6 ps; 1744 s"
 ir_r1,signoff ir only (flow_r3b),1.0395,,,,,,,,"bump array centred on the die (first VDD bump 5.656 5.710 um, 49 bumps a rail): VDD 0.876% VSS 0.850% against 3% (3.36% VSS on signoff_r3); floorplan estimate 0.67% / 0.75%; 1584 s"
 eco1g_t1,eco1g round 1 to placement (flow_r3b),1.0,7.2,,13.6,,,,,"renamed the nine SRAM macros (naming loop did not skip macros); fixed before eco1g_t2"
 eco1g_t2,eco1g round 1 to placement (flow_r3b),1.0,7.2,,13.6,,,,,"3 LVT to SLVT swaps and 1 hold buffer (4 of 240956 cells); setup -5.7 to +7.2 ps at SS; hold SS -3.0 to +13.6 ps, FF +2.1 to +5.0 ps on the estimate; not routed"
+flow_r4a,grt (stopped),1.0,5.0,,-3.2,,,,,"hold margin 22 ps: 19713 endpoints under the margin against 3537 at 15 ps; stopped at the start of hold repair after 45 min (2 removed 1577 resized 5 inserted by setup repair, 272 buffers by repair_design); grt then repairs at 15 ps twice, the second pass after legalization and the incremental route"
