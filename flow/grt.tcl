@@ -28,33 +28,21 @@ repair_timing -setup -setup_margin 5 -max_utilization $max_repair_util -repair_t
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 # Hold keeps 15 ps for what extraction takes: on drt_r2 the routed wires cost up to 12 ps at FF and
 # 15 ps at TT on 99% of the scan links under 30 ps of slack, and 18 to 27 ps on the other endpoints
-# (runs/hold_margin_r1.rst). The rarer larger losses are left to the timing ECO.
+# (runs/hold_margin_r1.rst). The rarer larger losses are left to the timing ECO. Two ways to mend the
+# loss that legalization and the last incremental route took on flow_r3b (9.4 ps on scan_in[13]) failed:
+# a 22 ps margin would have repaired 19,713 endpoints against 3,537 (flow_r4a), and a second repair after
+# the routed legalization stopped on EST-0104, since the always-on enables are opened in the database
+# after the parasitics were estimated (flow_r4b).
 set grt_hold_margin_ps 15
 repair_timing -hold -hold_margin $grt_hold_margin_ps -setup_margin 0 -max_utilization $max_repair_util
-
-# Legalize the repair and route its changes
-# Tie the always-on enables before the routing, so that their tie net gets guides to every enable pin
+detailed_placement
+global_connect
+check_placement -verbose
+# Tie the always-on enables before the last routing, so that their tie net gets guides to every enable pin
 # The timer sees them open, and a net routed that way reached no open pin (an LVS open at sign-off).
-proc legalize_and_route {report} {
-    detailed_placement
-    global_connect
-    check_placement -verbose
-    tie_aon_enables
-    global_route -end_incremental -congestion_report_file $report
-    estimate_parasitics -global_routing
-}
-legalize_and_route $build_dir/grt_congestion_repair.rpt
-
-# Repair hold once more on the legalized and routed repair
-# On flow_r3b the first repair left scan_in[13] to a solver register's SI at 15 ps; legalization and the
-# incremental route took 9.4 ps of that and the extraction 8.6 ps more, to -3.0 ps at SS
-# (runs/signoff_r3.rst). A margin of 22 ps for every endpoint would have repaired 19,713 endpoints in
-# place of 3,537 (run flow_r4a), so the second pass keeps 15 ps and mends only what the first one's
-# legalization and routing took.
-float_aon_enables
-global_route -start_incremental
-repair_timing -hold -hold_margin $grt_hold_margin_ps -setup_margin 0 -max_utilization $max_repair_util
-legalize_and_route $build_dir/grt_congestion_final.rpt
+tie_aon_enables
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_final.rpt
+estimate_parasitics -global_routing
 write_db $build_dir/grt.odb
 float_aon_enables
 

@@ -72,3 +72,4 @@ ir_r1,signoff ir only (flow_r3b),1.0395,,,,,,,,"bump array centred on the die (f
 eco1g_t1,eco1g round 1 to placement (flow_r3b),1.0,7.2,,13.6,,,,,"renamed the nine SRAM macros (naming loop did not skip macros); fixed before eco1g_t2"
 eco1g_t2,eco1g round 1 to placement (flow_r3b),1.0,7.2,,13.6,,,,,"3 LVT to SLVT swaps and 1 hold buffer (4 of 240956 cells); setup -5.7 to +7.2 ps at SS; hold SS -3.0 to +13.6 ps, FF +2.1 to +5.0 ps on the estimate; not routed"
 flow_r4a,grt (stopped),1.0,5.0,,-3.2,,,,,"hold margin 22 ps: 19713 endpoints under the margin against 3537 at 15 ps; stopped at the start of hold repair after 45 min (2 removed 1577 resized 5 inserted by setup repair, 272 buffers by repair_design); grt then repairs at 15 ps twice, the second pass after legalization and the incremental route"
+flow_r4b,grt (failed),1.0,5.0,,,,,,,"15 ps hold margin, 3350 hold buffers, then a second hold repair after legalization and the incremental route: EST-0104 (inconsistent parasitics state) at that repair, because the always-on enables are opened in the database after the estimate; 71 min lost; grt goes back to one repair"
