@@ -73,3 +73,6 @@ eco1g_t1,eco1g round 1 to placement (flow_r3b),1.0,7.2,,13.6,,,,,"renamed the ni
 eco1g_t2,eco1g round 1 to placement (flow_r3b),1.0,7.2,,13.6,,,,,"3 LVT to SLVT swaps and 1 hold buffer (4 of 240956 cells); setup -5.7 to +7.2 ps at SS; hold SS -3.0 to +13.6 ps, FF +2.1 to +5.0 ps on the estimate; not routed"
 flow_r4a,grt (stopped),1.0,5.0,,-3.2,,,,,"hold margin 22 ps: 19713 endpoints under the margin against 3537 at 15 ps; stopped at the start of hold repair after 45 min (2 removed 1577 resized 5 inserted by setup repair, 272 buffers by repair_design); grt then repairs at 15 ps twice, the second pass after legalization and the incremental route"
 flow_r4b,grt (failed),1.0,5.0,,,,,,,"15 ps hold margin, 3350 hold buffers, then a second hold repair after legalization and the incremental route: EST-0104 (inconsistent parasitics state) at that repair, because the always-on enables are opened in the database after the estimate; 71 min lost; grt goes back to one repair"
+flow_r4,grt,1.0,-31.6,-72.9,10.7,0,,,,"make grt THREADS=12 at 15fb144 on the tree of flow_r4a; 3350 hold buffers; base period setup +7.9 ps; worst 1.0 ns path behind two placement-repair BUFx2 on u_accum lane re_select; 4490 s"
+flow_r4,drt,,,,,,0,,,"7 passes (53520 5908 3447 71 10 10 0) in 4075 s at 14 threads; 1425384 um; peak 44.3 GB"
+flow_r4,rcx (extracted),1.0395,25.0,0.0,1.6,,0,,,"setup -14.5 ps at 1.0 ns; own clock skew 70.7 ps at SS after extraction (120.3 on flow_r3b); not yet signed off"

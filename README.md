@@ -9,8 +9,8 @@ written in SystemVerilog and implemented with the project's own Yosys and OpenRO
 
 ![Routed block](runs/routed.png)
 
-*Run `flow_r3b` (stage scripts of commit 87641d7, final synthesis): the block routed in detail with no
-violation on the fixed outline, 336.312 x 336.420 um, the database of sign-off run `signoff_r3`. The grey bars are the
+*Run `flow_r4` (commit 15fb144, final synthesis): the block routed in detail with no violation on the
+fixed outline, 336.312 x 336.420 um. The grey bars are the
 nine SRAM macros (frame banks south-west, moment banks south-east, correlation and own-symbol banks north).
 Registers are coloured by unit: accumulators blue, solver red, regenerator green, replica orange, soft
 mapper purple, APB brown, input ports pink; other cells are light grey. Drawn by
@@ -25,9 +25,13 @@ figures in `runs/signoff.csv`), was `make signoff` on commit 22d4279, on the rou
 24 checks pass, among them size, rtl and the die-area goal; ir, clocks and electrical fail and slack is
 open, each on one cause listed below and in `signoff/pending`.
 
-After that run, the tree and global-route stages changed to mend the clock skew (`runs/skew_r1.rst`):
-the change reads 70.6 ps at the tree stage against 95.6 ps, and has not been routed. A database built
-from the current commit therefore differs from the one the table's figures come from.
+After that run the flow changed (bump array centred on the die, a fanout limit in the placement repair,
+the regenerator's gate clone in the tree stage) and the block was routed again as `flow_r4` on commit
+15fb144 (`runs/flow_r4.rst`): no router violation, skew 70.7 ps after extraction, hold +1.6 ps and base
+setup +25.0 ps in the flow's extraction. No full sign-off run has judged `flow_r4` yet; rows that name
+it give the flow's own figures.
+
+### Base revision at 962 MHz
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,20 +50,35 @@ from the current commit therefore differs from the one the table's figures come 
 | Tap count L | 6 to 10, nearest the planned size | 6 | `runs/taps.rst` |
 | Full scan in 16 chains, one domain each | 16 chains | 16 chains, longest 1,786 flops; shift simulation passes through every chain | own check beside `signoff_r3` |
 | Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | +9.7 ps: met | `place_r6` (8867ada) |
-| Setup at 1.0395 ns, both modes, SS, TT and FF | at least 0 ps | +33.8 ps at SS: met (-5.7 ps at 1.0 ns in the flow's extraction) | `signoff_r3` |
-| Hold, both modes, SS, TT and FF | at least 0 ps | -3.0 ps at SS on 1 of 56,745 endpoints (`scan_in[13]`), met at TT and FF (-118.8 ps at SS on `signoff_r2`): missed | `signoff_r3` |
+| Setup at 1.0395 ns, both modes, SS, TT and FF | at least 0 ps | +33.8 ps at SS: met (-5.7 ps at 1.0 ns in the flow's extraction); on the rebuild `flow_r4`, +25.0 ps in the flow's extraction (-14.5 ps at 1.0 ns), not yet signed off | `signoff_r3`; `flow_r4` (15fb144) |
+| Hold, both modes, SS, TT and FF | at least 0 ps | -3.0 ps at SS on 1 of 56,745 endpoints (`scan_in[13]`), met at TT and FF: missed; on `flow_r4`, +1.6 ps in the flow's extraction, not yet signed off | `signoff_r3`; `flow_r4` (15fb144) |
 | Port registers against the mean clock arrival | within 5% of the period | 60.1 ps at SS and 54.9 ps at TT against 52.0 ps on 2 of 170 (`u_regen.token_j`): missed | `signoff_r3` |
 | Clock slew | at most 60 ps | pass | `signoff_r3` |
-| Clock skew over every sink of clk | at most 80 ps | 120.3 ps after the flow's extraction (latest `u_regen.token_j[0][8]`, earliest `u_ingress.r0_q[8]`): missed; the change after it reads 70.6 ps at the tree stage, not routed (`runs/skew_r1.rst`) | own figure on `flow_r3b`; `skew_t4` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | slew up to 0.342 ns against 0.32 ns on 29 loads of one 109-load net at SS (41 pins on three causes on `signoff_r2`): missed | `signoff_r3` |
-| Global routing overflow | none | none | `flow_r3b` |
-| Routing, DRC, LVS, extraction | clean | pass; the router ends with 0 violations | `signoff_r3`; `flow_r3b` |
-| Static IR drop per rail, bump feed points at 50 um | at most 3% | VDD passes, VSS 3.36% at the east edge: missed (VSS bumps of the east column fall off the fixed die) | `signoff_r3` |
+| Clock skew over every sink of clk | at most 80 ps | 70.7 ps after the flow's extraction (registers 560.1 to 630.9 ps at SS, latest `u_accum.g_lane[9]...term[14]`, earliest `u_ingress.r0_q[8]`): met (120.3 ps on `flow_r3b`) | own figure on `flow_r4` (15fb144) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | slew up to 0.342 ns against 0.32 ns on 29 loads of one 109-load net at SS: missed; the flow now repairs with a fanout limit of 48, not yet signed off | `signoff_r3` |
+| Global routing overflow | none | none | `flow_r3b`; `flow_r4` |
+| Routing, DRC, LVS, extraction | clean | pass; the router ends with 0 violations (also on `flow_r4`, 7 passes, 68 min) | `signoff_r3`; `flow_r3b`, `flow_r4` |
+| Static IR drop per rail, bump feed points at 50 um | at most 3% | 3.36% on VSS at the east edge on `signoff_r3` (VSS bumps off the die); with the bump array centred on the die, 0.88% VDD and 0.85% VSS in sign-off's IR check alone on the same database | `signoff_r3`; `ir_r1` (8af7d32) |
 | Power at the workload | (reported) | 100.64 mW at 962 MHz, TT | `signoff_r3` |
 | Standard-cell idle power | at most 15% of full load | 8.00% | own check on `flow_r3b`'s final database |
 | SLVT share | at most 24% at the base | 2.00% | same |
 | Utilization | 50 to 54% | 52.09% | same |
 | Outline at 52% utilization | die at most 113,150 um2 (goal in the limits) | 336.312 x 336.420 um (113,142 um2), every bus in bit order: met | `signoff_r3` |
+
+### 1.0 GHz revision (timing ECO of the base)
+
+The 1.0 GHz revision is a scripted timing ECO on the base's routed database (`flow/eco1g.tcl`, `make
+eco1g`, sign-off configuration `signoff/pcc_eco.toml`). It is not signed off and release 1.0 is not
+declared: no round has been routed. The only round so far was judged at its placement on `flow_r3b`'s
+routed database and extraction (`runs/eco1g_t1.rst`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at 1.0 ns, both modes, SS, TT and FF | at least 0 ps | -5.7 ps at SS before the round; +7.2 ps after it on the placement estimate (3 LVT cells to SLVT); not routed, not signed off | `eco1g_t2` (8af7d32) |
+| Hold at 1.0 ns | at least 0 ps | +13.6 ps at SS and +5.0 ps at FF on the estimate after one hold buffer; not signed off | same |
+| Instances changed against the base | at most 4% | 4 of 240,956 (0.00%) | same |
+| SLVT share | at most 28% | 2.01% | same |
+| Clock skew, idle power, utilization, equivalence | as the base | not measured on an ECO database | none |
 
 ## RTL freeze
 
@@ -71,7 +90,8 @@ of 336.312 x 336.420 um around a core of 331.992 x 332.100 um, and the pins in t
 
 ## What is closed and what is open
 
-Figures here come from `signoff_r3` on commit 22d4279 and the own checks beside it.
+Figures here come from `signoff_r3` on commit 22d4279 and the own checks beside it, and from the rebuild
+`flow_r4` (commit 15fb144) where named.
 
 Closed: the specification (`doc/`), the bit-exact model, every unit at full size, the testbench with
 twelve runs that pass bit for bit, also from random starts and at gate level, coverage and mutants, the
@@ -79,25 +99,29 @@ four-state reset run, the constraints in both modes, the flow from synthesis to 
 after each stage, the scan shift simulation through every chain, the size under the corrected limits,
 the floorplan on the fixed outline with the final pin order and its CI check (die-area goal met), the
 synthesis that keeps register names (every register proved equal to the RTL), setup at the base period,
-utilization, SLVT share, idle power, routing, DRC and LVS, the incremental ECO routing on a 33,451-cell
-test block (`runs/eco_r4.rst`), the hand-off views (`make views`, `runs/views_r1.rst`), the 1.0 GHz
-revision's sign-off configuration and ECO round script, and `doc/integration.rst`.
+utilization, SLVT share, idle power, routing, DRC and LVS, the clock skew figure (70.7 ps on `flow_r4`),
+the incremental ECO routing on a 33,451-cell test block (`runs/eco_r4.rst`), the hand-off views (`make
+views`, `runs/views_r1.rst`), the 1.0 GHz revision's sign-off configuration and ECO round script, and
+`doc/integration.rst`.
 
 Open, each in `signoff/pending` with its figure and cause:
-- Hold: -3.0 ps at SS on one scan input path. A timing ECO would mend it, but the ECO's routing needs the
-  41 GB of a detailed route, which the route and then the sign-off run held in this session.
-- Slew: one 109-load net driven by a placement repair buffer; the flow sets no fanout limit.
-- Port-register skew (60.1 ps against 52.0 ps) and the clock skew figure (120.3 ps against 80 ps): the
-  regenerator's east registers and the branch balance on the M5 estimate. The change of
-  `runs/skew_r1.rst` is in the flow (70.6 ps at the tree stage) and needs a rebuild to be judged routed;
-  its review row R20 (`doc/design_review.rst`) lists the cross-gate paths to report in that rebuild.
-- VSS IR drop 3.36% at the east edge, where the VSS bumps of the east column fall off the fixed die.
+- Hold: -3.0 ps at SS on one scan input path in `signoff_r3`. The rebuild `flow_r4` reads +1.6 ps in the
+  flow's extraction; a sign-off run must judge it.
+- Slew: one 109-load net in `signoff_r3`; the flow now keeps a fanout limit of 48 (`flow_r4`), not yet
+  judged by sign-off.
+- Port-register skew, 60.1 ps against 52.0 ps in `signoff_r3`: the regenerator's east registers, which
+  the gate clone of `flow_r4` now clocks (skew 70.7 ps over every sink), not yet judged by sign-off.
+  Review row R20 asks for the cross-gate paths of that clone; `scripts/studies/regen_clone.tcl` reports
+  them and has not yet been run on `flow_r4` to the end.
+- VSS IR drop: 3.36% in `signoff_r3`; with the bump array centred, sign-off's IR check alone passes on the
+  same database (0.88% and 0.85%, `runs/ir_r1.rst`), and the row stays until a full run passes it.
 - The timing ECO has not reached a routed database of the whole block.
-- The 1.0 GHz revision has run only its timing read (setup +3.1 ps at SS at 1.0 ns on `drt_r2`), and
-  release 1.0 is not declared.
-- CI passed on a clean clone at commit 1747c3b in 1,680 s (28 minutes) with its checks side by side and
-  no other large run beside it; the aim is 20 minutes. The flow chain to placement (about 25 minutes,
-  global placement 578 s) and the mutants (1,054 s) set that time.
+- The 1.0 GHz revision: one round judged at placement on `flow_r3b` (4 cells changed, setup +7.2 ps on
+  the estimate, `runs/eco1g_t1.rst`); on `flow_r4` setup at 1.0 ns is -14.5 ps in the flow's extraction.
+  No round is routed, and release 1.0 is not declared.
+- CI passed on a clean clone at commit 7775ce0 in 1,761 s (29 minutes, beside a global route); the aim is
+  20 minutes. Later commits change the global-route stage, which CI does not run, a study script, the
+  documents and the records.
 
 ## Running it
 
