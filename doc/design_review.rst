@@ -166,7 +166,10 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
        registers lie near the line, and an own scan segment for the east group.
      - a routed and extracted rebuild with the skew figure within 80 ps, the two regenerator means within
        10 ps at SS and FF, setup at 1.0 ns and hold at FF on the cross-gate paths, and the port registers
-       (``u_regen.token_j``) within 52 ps in sign-off's clocks check; not yet run
+       (``u_regen.token_j``) within 52 ps in sign-off's clocks check. Run on the routed rebuild
+       ``flow_r4`` (``runs/regen_clone_r1.rst``): skew 70.7 ps, cross-gate setup at 1.0 ns (+43.8 ps) and
+       hold at FF (+25.0 ps) met; the two means differ by 9.0 ps at FF and 25.6 ps at SS, so the SS bound
+       is missed; the clocks check has not yet run on that database. Still open
 
 A second reading of the plan against the requirements found the cases below. The fixes for S1 to S3 add
 ports, which :doc:`interface` specifies under Frame numbers. They are in the RTL and the bench since

@@ -75,8 +75,9 @@ foreach {from to label} [list $west $east "west to east" $east $west "east to we
             continue
         }
         set path [lindex $paths 0]
+        # A path's slack property is in the constraints' unit, ps, unlike the latencies above (seconds).
         say [format "paths %s %s %s: worst %.1f ps, %s to %s" $label $kind $corner \
-            [expr {1e12 * [get_property $path slack]}] [get_full_name [get_property $path startpoint]] \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
             [get_full_name [get_property $path endpoint]]]
     }
 }

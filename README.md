@@ -111,8 +111,9 @@ Open, each in `signoff/pending` with its figure and cause:
   judged by sign-off.
 - Port-register skew, 60.1 ps against 52.0 ps in `signoff_r3`: the regenerator's east registers, which
   the gate clone of `flow_r4` now clocks (skew 70.7 ps over every sink), not yet judged by sign-off.
-  Review row R20 asks for the cross-gate paths of that clone; `scripts/studies/regen_clone.tcl` reports
-  them and has not yet been run on `flow_r4` to the end.
+  Review row R20 stays open: on `flow_r4` the cross-gate paths meet setup at 1.0 ns and hold at FF, but
+  the clone's registers arrive 25.6 ps after the main gate's at SS against a bound of 10 ps
+  (`runs/regen_clone_r1.rst`).
 - VSS IR drop: 3.36% in `signoff_r3`; with the bump array centred, sign-off's IR check alone passes on the
   same database (0.88% and 0.85%, `runs/ir_r1.rst`), and the row stays until a full run passes it.
 - The timing ECO has not reached a routed database of the whole block.
