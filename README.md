@@ -51,7 +51,7 @@ it give the flow's own figures.
 | Full scan in 16 chains, one domain each | 16 chains | 16 chains, longest 1,786 flops; shift simulation passes through every chain | own check beside `signoff_r3` |
 | Setup at an ideal 1.0 ns clock after placement, with scan (R12) | at least 0 ps | +9.7 ps: met | `place_r6` (8867ada) |
 | Setup at 1.0395 ns, both modes, SS, TT and FF | at least 0 ps | +33.8 ps at SS: met (-5.7 ps at 1.0 ns in the flow's extraction); on the rebuild `flow_r4`, +25.0 ps in the flow's extraction (-14.5 ps at 1.0 ns), not yet signed off | `signoff_r3`; `flow_r4` (15fb144) |
-| Hold, both modes, SS, TT and FF | at least 0 ps | -3.0 ps at SS on 1 of 56,745 endpoints (`scan_in[13]`), met at TT and FF: missed; on `flow_r4`, +1.6 ps in the flow's extraction, not yet signed off | `signoff_r3`; `flow_r4` (15fb144) |
+| Hold, both modes, SS, TT and FF | at least 0 ps | -3.0 ps at SS on `signoff_r3` (`scan_in[13]`); on `flow_r4` +1.6 ps in the flow's extraction and sign-off's slack check passes every item: met | `signoff_r4p` (15fb144) |
 | Port registers against the mean clock arrival | within 5% of the period | 60.1 ps at SS and 54.9 ps at TT against 52.0 ps on 2 of 170 (`u_regen.token_j`): missed | `signoff_r3` |
 | Clock slew | at most 60 ps | pass | `signoff_r3` |
 | Clock skew over every sink of clk | at most 80 ps | 70.7 ps after the flow's extraction (registers 560.1 to 630.9 ps at SS, latest `u_accum.g_lane[9]...term[14]`, earliest `u_ingress.r0_q[8]`): met (120.3 ps on `flow_r3b`) | own figure on `flow_r4` (15fb144) |
@@ -105,10 +105,10 @@ views`, `runs/views_r1.rst`), the 1.0 GHz revision's sign-off configuration and 
 `doc/integration.rst`.
 
 Open, each in `signoff/pending` with its figure and cause:
-- Hold: -3.0 ps at SS on one scan input path in `signoff_r3`. The rebuild `flow_r4` reads +1.6 ps in the
-  flow's extraction; a sign-off run must judge it.
-- Slew: one 109-load net in `signoff_r3`; the flow now keeps a fanout limit of 48 (`flow_r4`), not yet
-  judged by sign-off.
+- Slew: one 109-load net in `signoff_r3`; the flow now keeps a fanout limit of 48, and on `flow_r4` the
+  partial sign-off run `signoff_r4p` finds 6 other pins over at SS (worst 0.356 ns against 0.32 ns,
+  `_380917_/A1`), cause not yet traced. The same run passes every slack item (setup and hold, both
+  modes, SS, TT and FF), so the hold row is closed on `flow_r4`.
 - Port-register skew, 60.1 ps against 52.0 ps in `signoff_r3`: the regenerator's east registers, which
   the gate clone of `flow_r4` now clocks (skew 70.7 ps over every sink), not yet judged by sign-off.
   Review row R20 stays open: on `flow_r4` the cross-gate paths meet setup at 1.0 ns and hold at FF, but
