@@ -77,4 +77,4 @@ flow_r4,grt,1.0,-31.6,-72.9,10.7,0,,,,"make grt THREADS=12 at 15fb144 on the tre
 flow_r4,drt,,,,,,0,,,"7 passes (53520 5908 3447 71 10 10 0) in 4075 s at 14 threads; 1425384 um; peak 44.3 GB"
 flow_r4,rcx (extracted),1.0395,25.0,0.0,1.6,,0,,,"setup -14.5 ps at 1.0 ns; own clock skew 70.7 ps at SS after extraction (120.3 on flow_r3b); not yet signed off"
 regen_clone_r1,study on flow_r4 (extracted),1.0,43.8,,25.0,,,,,"regenerator clone: 255 registers, means 567.5 vs 541.9 ps at SS (25.6 ps apart, R20 bound 10 missed) and 340.3 vs 331.3 at FF; cross-gate setup +43.8 ps at 1.0 ns, hold +25.0 ps at FF; token_j 553.5 to 577.7 ps at SS"
-signoff_r4p,signoff --only slack clocks electrical ir (flow_r4),1.0395,,,,,,,,"partial run at 15fb144 on flow_r4, -j 10: slack passes every item (hold and setup, both modes, SS TT FF; the pending row pcc:slack removed); electrical open on 6 slew pins at SS, worst _380917_/A1 0.356 ns; clocks and ir had not ended when the session landed"
+signoff_r4p,signoff --only slack clocks electrical ir (flow_r4),1.0395,,,,,,,,"partial run at 15fb144 on flow_r4, -j 10: slack passes every item (hold and setup, both modes, SS TT FF; the pending row pcc:slack removed); electrical open on 6 slew pins at SS, worst _380917_/A1 0.356 ns; clocks and ir unfinished when the run was stopped after 52 min to land"

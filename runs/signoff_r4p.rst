@@ -21,4 +21,5 @@ Results as the run printed them (excerpt):
   stale pending row, which is removed.
 * electrical: the 109-load net of ``signoff_r3`` is gone; six other pins exceed the slew limit at SS.
   Their cause is not yet traced.
-* clocks and ir had not ended when the session's work was committed; their results are not recorded.
+* clocks and ir had not ended after 52 minutes and the run was stopped so that the work could land;
+  they have no result on this database.
