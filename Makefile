@@ -76,9 +76,9 @@ eco_route: eco
 	$(call stage,eco_route,$(BUILD_DIR)/eco.stamp flow/eco_route.tcl flow/eco_route_procs.tcl flow/extract.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco_route.tcl,$(BUILD_DIR)/eco_route.odb)
 	@cat $(BUILD_DIR)/rcx_report.txt $(BUILD_DIR)/eco_report.txt
 
-# Take the final database from detailed routing until the ECO's routing ends without violations
-# FINAL_SOURCE=eco_route takes it from the ECO's routing.
-FINAL_SOURCE ?= drt
+# Take the final database from the ECO's routing, which ends without violations since eco_r5
+# FINAL_SOURCE=drt takes it from detailed routing, without the post-route repair.
+FINAL_SOURCE ?= eco_route
 export FINAL_SOURCE
 final: $(FINAL_SOURCE)
 	$(call stage,final,$(BUILD_DIR)/$(FINAL_SOURCE).stamp flow/final.tcl $(SETTINGS),$(OPENROAD) flow/final.tcl,$(BUILD_DIR)/final.odb)

@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 UNITS = regen softmap accum replica solver infra
 
-.PHONY: hold-margin model cases-check unit fourstate random-start bench-ci early-ci floorplan-ci picture picture-routed own-checks power-sources power-sources-check outline pin-order signoff ci
+.PHONY: hold-margin model cases-check unit fourstate random-start bench-ci early-ci floorplan-ci picture picture-routed own-checks power-sources power-sources-check outline pin-order signoff signoff-base ci
 
 # Run the model self-tests
 model:
@@ -109,9 +109,16 @@ own-checks: gds rcx
 	SCAN_DB=$(BUILD_DIR)/final.odb bash scripts/scan_shift/run.sh
 	$(MAKE) figures FIGURE_DB=$(BUILD_DIR)/final.odb SPEF=$(FINAL_SPEF)
 
-# Rebuild the block to GDS and run the whole sign-off and the own checks
-# The own checks run whatever the verdict, and the target then fails with sign-off's status.
+# Rebuild the block to GDS and run the whole sign-off and the own checks, then the same for the 1.0 GHz revision
+# The own checks and the revision run whatever the base's verdict, and the target then fails if either failed.
 signoff: gds power-sources-check
+	status=0; signoff run signoff/pcc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# Sign off the base alone
+signoff-base: gds power-sources-check
 	status=0; signoff run signoff/pcc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

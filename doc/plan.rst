@@ -316,9 +316,11 @@ the rising edge in the timer, and tie them again before a database is written.
 The scan chains of clk take the flops one branch after another, so that few scan links see the skew
 between two branches.
 
-After detailed routing, a timing ECO stage repairs setup and hold on the extracted wires at the base
-period on the data paths only, so that no clock net, gate or balance buffer changes. Only new and resized
-cells move, and only the nets whose pins changed are routed again.
+After detailed routing, a timing ECO stage repairs slew, capacitance and fanout, then setup and hold, on
+the extracted wires at the base period on the data paths only, so that no clock net, gate or balance
+buffer changes. The slew repair keeps the global-route margin, since the wires of the buffers that it adds
+are estimates. Only new and resized cells move, and only the nets whose pins changed are routed again; the
+final database comes from that routing.
 
 Resets
 ------

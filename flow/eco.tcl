@@ -35,6 +35,21 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Repair slew, capacitance and fanout on the extracted wires
+# The earlier repairs worked on estimates: on flow_r4 the global-route repair, with 20% slew margin on its
+# estimate, left the routed output net of scan flop u_accum.g_lane[5].u_lane.im_load1 (8 loads over about
+# 130 um, 32 fF of wire) at 0.356 ns at SS against the 0.32 ns limit, the same in this extraction as in
+# sign-off's (runs/eco_r5.rst). This repair reads the extraction for the nets that exist, but the wires of
+# the buffers that it adds are estimates: with 5% margin (eco_r5) a BUFx2 put on a scan-enable net left
+# 0.340 ns at two clock-gate SE pins once routed. The margin is therefore that of the global-route repair,
+# which on the extraction of eco_r5 takes 144 pins above 0.256 ns. The flow-only fanout limit of the
+# placement stage holds here too (see flow/place.tcl).
+set eco_slew_margin_pct $slew_margin_pct
+set eco_cap_margin_pct $cap_margin_pct
+set_max_fanout 48 [current_design]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $build_dir/eco_drv_before.rpt
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct -verbose
+
 # Repair setup and hold at the base period
 # Repair changes data paths only: no clock net, gate or balance buffer is touched, which the later
 # revision's frozen clock tree needs too.
@@ -60,6 +75,7 @@ foreach inst $locked {
 }
 global_connect
 check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $build_dir/eco_drv_after.rpt
 
 # Take up the wires of every net whose pins changed
 set after [net_pins]

@@ -1,6 +1,7 @@
 # PCC 1.0 GHz timing ECO, one round
 source flow/config.tcl
 source flow/corners.tcl
+source flow/eco1g_procs.tcl
 
 # Time the slow and fast corners only
 # With the typical corner too, the timing read alone took 8.7 GB in place of 6.5. Hold at TT lies between
@@ -14,7 +15,12 @@ set start_db $::env(ECO_START_DB)
 set start_spef $::env(ECO_START_SPEF)
 set report_only [expr {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY) eq "1"}]
 set placed_only [expr {[info exists ::env(ECO_PLACED_ONLY)] && $::env(ECO_PLACED_ONLY) eq "1"}]
-set route_script [expr {[info exists ::env(ECO_ROUTE_SCRIPT)] ? $::env(ECO_ROUTE_SCRIPT) : "flow/eco_route_procs.tcl"}]
+set after_only [expr {[info exists ::env(ECO_AFTER_ONLY)] && $::env(ECO_AFTER_ONLY) eq "1"}]
+# The report of the routed round times the round's own database and extraction
+if {$after_only} {
+    set start_db $eco_dir/$stage.odb
+    set start_spef $eco_dir/$stage.spef
+}
 set slvt_cap_pct 28.0
 set change_cap_pct 4.0
 set path_count 10
@@ -24,16 +30,7 @@ foreach file [list $start_db $start_spef] {
     }
 }
 file mkdir $eco_dir
-set report [open $eco_dir/${stage}_report.txt w]
-
-# Print a line and add it to the round's report
-proc say {text} {
-    global report stage
-    puts "$stage: $text"
-    puts $report $text
-    flush stdout
-    flush $report
-}
+set report [open $eco_dir/${stage}_report.txt [expr {$after_only ? "a" : "w"}]]
 
 # Write the worst setup paths at SS and hold paths at FF and SS
 proc worst_paths {label} {
@@ -89,7 +86,12 @@ set ::PERIOD $gate_period
 read_sdc flow/sdc/pcc.sdc
 say [format "clk period %.4f ns" $gate_period]
 
-# Report the start
+# Report the start, or the routed round
+if {$after_only} {
+    worst_paths after
+    close $report
+    exit
+}
 worst_paths before
 if {$report_only} {
     say "report only: no repair, no database written"
@@ -178,6 +180,7 @@ check_placement -verbose
 set after [cell_snapshot $block]
 set changes $earlier
 set counts {added 0 resized 0 moved 0 removed 0}
+set round_cells {}
 dict for {name cell} $after {
     lassign $cell master x y
     if {![dict exists $before $name]} {
@@ -196,6 +199,7 @@ dict for {name cell} $after {
         }
         if {![llength $kinds]} continue
     }
+    lappend round_cells $name
     if {[dict exists $earlier $name]} {
         lassign [dict get $earlier $name] old_kinds base_master base_x base_y
         set kinds [lsort -unique [concat [split $old_kinds +] $kinds]]
@@ -256,9 +260,10 @@ if {$placed_only} {
     exit
 }
 
-# Take up the wires of every net on a changed cell
+# Take up the wires of every net on a cell that this round changed
+# Cells of earlier rounds keep the wires that their round routed.
 set nets {}
-dict for {name cell} $changes {
+foreach name $round_cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     foreach iterm [$inst getITerms] {
@@ -278,22 +283,11 @@ say "[llength $nets] nets to route"
 global_route -end_incremental -congestion_report_file $eco_dir/${stage}_congestion.rpt
 tie_aon_enables
 
-# Route the changes with the project's ECO routing procedure
-source $route_script
-set violations [eco_route_changes $nets $eco_dir/$stage.violations.rpt]
-say "routing: $violations violations left"
-if {$violations != 0} {
-    say "stopped after routing: violations left; no database written"
-    close $report
-    exit 1
-}
-write_db $eco_dir/$stage.odb
-
-# Extract the routed round and report it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/$stage.spef
-float_aon_enables
-read_corner_spefs $eco_dir/$stage.spef
-worst_paths after
+# Write the placed round for its routing session
+# Detailed routing of the whole block takes about 41 GB by itself, so the timer's corners are not kept
+# beside it: flow/eco1g_route.tcl routes the listed nets in a session of its own.
+set list [open $eco_dir/${stage}_nets.txt w]
+puts $list [join $nets \n]
+close $list
+write_db $eco_dir/${stage}_placed.odb
 close $report
