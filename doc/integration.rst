@@ -52,9 +52,9 @@ supplies, not as signals.
 Outline and pins
 ----------------
 
-The routed base database measures 344.250 x 344.520 um (run ``signoff_r2``). The outline at the 52%
-utilization of the RTL freeze, 336.312 x 336.420 um, is the die-area goal and is not yet built, so take
-the size from ``pcc.lef``.
+The die is 336.312 x 336.420 um around a core of 331.992 x 332.100 um, the outline at the 52%
+utilization of the RTL freeze; the final base database fills it to 52.2% (run ``eco_r6``). The 1.0 GHz
+revision keeps the outline and the pins. ``pcc.lef`` gives the same size.
 
 Every pin is on M4 on the west and east edges and on M5 on the south and north edges:
 
@@ -77,10 +77,10 @@ Every pin is on M4 on the west and east edges and on M5 on the south and north e
      - M5
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*``
 
-The order along each edge follows the pin placement of the final database and is being redone. The
-table below is generated and must not be edited: ``make outline`` writes ``doc/outline.csv`` from the
-final database and then ``scripts/pin_order.py`` turns its pin rows into this table. It is regenerated
-after each new final database. The current table is of run ``signoff_r2``'s database.
+Along each edge the pins are grouped by interface, and every bus is in numeric bit order. The table
+below is generated and must not be edited: ``make outline`` writes ``doc/outline.csv`` from the final
+database and then ``scripts/pin_order.py`` turns its pin rows into this table. It is regenerated after
+each new final database. The current table is of run ``eco_r6``'s database.
 
 .. include:: pin_order.inc
 
@@ -97,17 +97,18 @@ Clocks
    * - ``clk``
      - 1.0395 ns (base), 1.0 ns (ECO revision)
      - 10 ns
-     - 554 / 417 / 339 ps
+     - 550 / 413 / 335 ps
    * - ``pclk``
      - 10 ns
      - 10 ns
-     - 268 / 205 / 169 ps
+     - 290 / 213 / 171 ps
 
 ``clk`` and ``pclk`` are asynchronous to each other. Every crossing between them inside the block goes
 through a synchronizer or held data and is bounded to one ``clk`` period, so you need no relation
 between the two at the top. The uncertainty in the block's constraints is 30 ps for setup and 8 ps for
-hold. The arrivals are those of run ``signoff_r2``. The spread over every sink of ``clk`` is 128.5 ps on
-that database, against a target of 80 ps, so the mean is a reference and not a bound.
+hold. The arrivals are the means over the port registers of each clock in run ``signoff_r5``, the base's
+sign-off; every port register of ``clk`` lies within 22.9 ps of that mean at SS. The spread over every sink
+of ``clk`` is 71.0 ps at SS on that database (560.4 to 631.4 ps), within the target of 80 ps.
 
 Resets
 ------
@@ -139,8 +140,8 @@ Modes and scan
 
 ``test_mode`` is static. It bypasses the reset synchronizers so that scan controls every reset, and
 opens every clock gate. The block is full scan in 16 chains, each from ``scan_in[i]`` to
-``scan_out[i]`` and each in one clock domain (run ``signoff_r2``'s database, written by the scan
-stitching):
+``scan_out[i]`` and each in one clock domain (the final database of ``eco_r6``, as the scan stitching
+wrote them):
 
 .. list-table::
    :header-rows: 1
@@ -148,12 +149,12 @@ stitching):
    * - Chains
      - Clock
      - Flops each
-   * - 0 to 3, 5 to 8, 10 to 13
+   * - 0, 2, 4, 6, 8, 10, 12
      - ``clk``
-     - 1,789
-   * - 4, 9, 14
+     - 1,785
+   * - 1, 3, 5, 7, 9, 11, 13, 14
      - ``clk``
-     - 1,790
+     - 1,786
    * - 15
      - ``pclk``
      - 1,308
@@ -224,11 +225,11 @@ The grid was checked with a bump of each rail every 50 um in x and y, VSS half a
 directions, each a 16 um pad over the straps of its rail. The array is centred on the block: place the
 block so that a VDD bump lies at (5.656, 5.710) um from its lower-left die corner, and the others follow
 at 25 um steps, alternating rails on the diagonal. Each bump then lies over an M9 strap of its own rail,
-49 per rail. On the routed block of ``flow_r3b`` the static drop at the workload's power was 0.88 % on
-VDD and 0.85 % on VSS against a limit of 3 % (run ``ir_r1``), so your bumps must be at least as dense and
+49 per rail. On the signed-off base (run ``signoff_r5``) the static drop at the workload's power is 0.88 % on
+VDD and 0.85 % on VSS against a limit of 3 %, so your bumps must be at least as dense and
 over the straps of their rail. The feed points used are in ``signoff/power_sources.toml``, which ``make
 power-sources`` writes from the grid (``flow/bumps.tcl`` gives the sites).
-The block draws 100.6 mW at 962 MHz at TT in the bench's workload, 31.9 mW of it in the SRAMs.
+The block draws 100.8 mW at 962 MHz at TT in the bench's workload (run ``signoff_r5``).
 
 Streams at the ports
 --------------------
@@ -251,16 +252,12 @@ numbers of the PCC block interface.
 What is not signed off
 ----------------------
 
-The block is not signed off. The last full sign-off run, ``signoff_r2``, ends in SIGNOFF FAIL, and these
-items stay open:
+The base revision is signed off: run ``signoff_r5`` ends in SIGNOFF PASS on every check, and the project's
+own figures (clock skew, idle power, SLVT share, utilization, scan shift, four-state reset run) are met.
+Note its thin hold margins at FF: +0.9 ps in shift mode from ``rst_n`` and +1.7 ps in functional mode on
+a scan link, both with the block's own 8 ps hold uncertainty already taken.
 
-- Hold misses of up to 118.8 ps at SS from ``scan_in[0]`` and on scan links, since no timing ECO has
-  reached a routed database.
-- Slew over the Liberty limit on 41 pins at SS.
-- 8,374 registers of the final netlist are not proved equal to the RTL, although the gate-level runs pass.
-- The die is larger than the outline at 52% utilization.
-- The spread of the ``clk`` arrivals (128.5 ps) and the utilization (49.57%) miss the project's own targets.
-
-The ECO revision has its sign-off configuration, its ECO round and a timing read of the base database
-at 1.0 ns, but no round has been run to a routed database. The views are checked only by reading each
-one back. They have not been compared with flat timing of the block inside a chip.
+The 1.0 GHz revision is not signed off. Its sign-off configuration and ECO round scripts exist, and its
+first round has run on the base (see the README for how far), but ``signoff/pcc_eco.toml`` has not been
+run. The views are checked only by reading each one back, and were last built on an earlier final
+database of the base. They have not been compared with flat timing of the block inside a chip.

@@ -78,3 +78,8 @@ flow_r4,drt,,,,,,0,,,"7 passes (53520 5908 3447 71 10 10 0) in 4075 s at 14 thre
 flow_r4,rcx (extracted),1.0395,25.0,0.0,1.6,,0,,,"setup -14.5 ps at 1.0 ns; own clock skew 70.7 ps at SS after extraction (120.3 on flow_r3b); not yet signed off"
 regen_clone_r1,study on flow_r4 (extracted),1.0,43.8,,25.0,,,,,"regenerator clone: 255 registers, means 567.5 vs 541.9 ps at SS (25.6 ps apart, R20 bound 10 missed) and 340.3 vs 331.3 at FF; cross-gate setup +43.8 ps at 1.0 ns, hold +25.0 ps at FF; token_j 553.5 to 577.7 ps at SS"
 signoff_r4p,signoff --only slack clocks electrical ir (flow_r4),1.0395,,,,,,,,"partial run at 15fb144 on flow_r4, -j 10: slack passes every item (hold and setup, both modes, SS TT FF; the pending row pcc:slack removed); electrical open on 6 slew pins at SS, worst _380917_/A1 0.356 ns; clocks and ir unfinished when the run was stopped after 52 min to land"
+eco_r5,eco_route (whole block),1.0395,25.0,0.0,1.8,,0,,,"make eco and eco_route on flow_r4 with the eco stage of 0cdad30 at a 5% margin (that margin never committed): post-route repair_design, 3 buffers, 6 nets routed; 4 passes (239 145 142 0), router 35 min at 14 threads, peak 45.9 GB; setup -14.5 ps at 1.0 ns; a new BUFx2 on a scan-enable net left 0.340 ns at two clock-gate SE pins"
+eco_r6,eco_route (whole block),1.0395,27.8,0.0,1.8,,0,,,"commit 0cdad30: post-route repair_design at the 20% global-route margin, 37 buffers and 1 resize on 35 nets, 71 nets routed; 4 passes (645 173 159 0), router 35 min at 14 threads, peak 44.6 GB; setup -11.7 ps at 1.0 ns; flow view has no slew, capacitance or fanout violation; final database of the base"
+eco1g_t3,eco1g round 1 to placement (eco_r6),1.0,6.4,,5.0,,,,,"6 of 241169 cells: 2 LVT to SLVT swaps and 4 hold buffers; setup at SS -11.7 to +6.4 ps; hold FF +1.8 to +5.0 ps, SS +3.0 to +21.8 ps on the estimate; not routed"
+signoff_r5,signoff (eco_r6 final),1.0395,27.8,,0.9,,0,33432.5,241169,"make signoff-base SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10 at 0cdad30 on flow_r4 with eco_r6: SIGNOFF PASS pcc, 28 passed, 6418 s; hold +0.9 ps (shift FF); port-register skew 22.9 ps of 52.0; IR 0.88% VDD 0.85% VSS; own checks pass: skew 71.0 ps, idle power 7.96%, SLVT 1.75%, utilization 52.17%, scan shift and four-state pass"
+ci_r6,CI on a clean clone (0cdad30),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1763 s (29 min, beside the base sign-off run); aim 20 min"

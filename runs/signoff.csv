@@ -3,16 +3,16 @@ pcc,bench_frame_cycles,89124
 pcc,bench_gap_cycles,708
 pcc,bench_idle_end_ns,286696
 pcc,bench_idle_start_ns,280459
-pcc,cell_area_um2,33348.9
+pcc,cell_area_um2,33432.5
 pcc,core_area_um2,110255
 pcc,die_area_um2,113142
 pcc,excepted_endpoints,4214
 pcc,exceptions,8
-pcc,hold_slack_ns,-0.003021
+pcc,hold_slack_ns,0.000913
 pcc,max_delays_ns,11.0395
 pcc,period_ns,1.0395
-pcc,power_mw,100.638
-pcc,setup_slack_ns,0.033834
+pcc,power_mw,100.776
+pcc,setup_slack_ns,0.027771
 pcc,synth_cells,217597
-pcc,timed_endpoints,113674
-pcc,wire_length_um,1.41734e+06
+pcc,timed_endpoints,113676
+pcc,wire_length_um,1.42454e+06
