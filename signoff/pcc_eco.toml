@@ -30,8 +30,10 @@ vars = { PERIOD = "1.0" }
 [frozen]
 start = "build/pcc/final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco1g_*"]
-reason = "the ECO adds buffers named eco1g_* and moves only them and the cells that it resizes; each round lists the resized cells that the legalizer moved, and those are named here before the revision is signed off"
+# No exception: the frozen placement counts start cells that move or go, and the rounds add cells
+# (eco1g_*) and keep every start cell in place, Vt swaps included. signoff_eco_r1p failed on an except
+# entry for eco1g_* because it matched no change. A round whose legalizer moves a resized cell would need
+# that cell listed here, with its reason.
 
 # Revision targets
 [[goal]]

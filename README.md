@@ -69,15 +69,19 @@ needs, has not been run.
 ### 1.0 GHz revision (timing ECO of the base)
 
 The 1.0 GHz revision is a scripted timing ECO on the base's routed database (`flow/eco1g.tcl` and
-`flow/eco1g_route.tcl`, `make eco1g`, sign-off configuration `signoff/pcc_eco.toml`). Round 1 on the signed-off base was judged at its placement (`eco1g_t3`, figures in `runs/runs.csv`); its routing is not yet recorded, and `signoff/pcc_eco.toml` has not been run.
+`flow/eco1g_route.tcl`, `make eco1g`, sign-off configuration `signoff/pcc_eco.toml`). Round 1 ran on the signed-off base and was routed with no violation (`eco1g_r1`, `runs/eco1g_r1.rst`): 6 cells changed, setup +6.7 ps at SS at 1.0 ns in the flow's extraction. The whole `signoff/pcc_eco.toml` has not been run; the partial run `signoff_eco_r1p` passed slack and electrical at 1.0 ns (`runs/eco1g_r1.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1.0 ns, both modes, SS, TT and FF | at least 0 ps | -11.7 ps at SS before the round (flow's extraction of `eco_r6`); +6.4 ps after round 1 on the placement estimate (2 cells LVT to SLVT); not routed, not signed off | `eco1g_t3` (0cdad30) |
-| Hold at 1.0 ns | at least 0 ps | +5.0 ps at FF and +21.8 ps at SS on the estimate after 4 hold buffers (+1.8 and +3.0 ps before); not signed off | same |
-| Instances changed against the base | at most 4% | 6 of 241,169 standard cells (0.00%; fill, taps and macros aside): 4 hold buffers, 2 Vt swaps | same |
+| Setup at 1.0 ns, both modes, SS, TT and FF | at least 0 ps | -11.7 ps at SS before the round, +6.7 ps after it (2 cells LVT to SLVT), flow's extraction at SS and FF; not signed off | `eco1g_r1` (0cdad30 scripts) |
+| Hold at 1.0 ns | at least 0 ps | +5.0 ps at FF and +22.5 ps at SS after 4 hold buffers (+1.8 and +3.0 ps before), flow's extraction; not signed off | same |
+| Instances changed against the base | at most 4% | 6 of 241,169 standard cells (0.00%; fill, taps and macros aside): 4 added, 2 resized, none moved | same |
 | SLVT share | at most 28% | 1.76% | same |
-| Clock skew, idle power, utilization, equivalence | as the base | not measured on an ECO database | not measured on an ECO databaseRUN |
+| Clock skew over every sink of clk | at most 80 ps | 70.6 ps at SS | same |
+| Utilization | 50 to 54% | 52.17% | same |
+| Standard-cell idle power | at most 15% of full load | 7.97% | same |
+| Sign-off slack and electrical at 1.0 ns | every item | slack 36 of 36 (setup +6.7 ps at SS, hold +0.6 ps at FF), electrical 13 of 13: pass | `signoff_eco_r1p` (c92837b) |
+| Frozen layout, equivalence to the RTL | `[frozen]`, `rtl`, `equiv` | frozen: 0 changes in logic, pins, pin order, outline, clock tree and placement, but the item `listed` failed on an `except` entry that matched no change (removed since); `rtl` and `equiv` not run | same |
 
 ## RTL freeze
 
