@@ -107,8 +107,10 @@ hand-off views (`make views`, `runs/views_r1.rst`, on an earlier database), the 
 sign-off configuration and round scripts, and `doc/integration.rst` are written.
 
 Open:
-- The 1.0 GHz revision (`eco_revision` in `signoff/pending`): round 1 is judged at placement (`eco1g_t3`), not routed; `signoff/pcc_eco.toml`
-  has not been run.
+- The 1.0 GHz revision (`eco_revision` in `signoff/pending`): round 1 is routed (`runs/eco1g_r1.rst`),
+  but the whole `signoff/pcc_eco.toml` has not been run; its partial run `signoff_eco_r1p` passed slack
+  and electrical and failed the frozen check on a stale `except` entry, since removed. The hold margin at
+  1.0 ns is +0.6 ps (shift mode, FF, `rst_n`).
 - Release 1.0: the one clean `make signoff` from an empty build folder, which builds both revisions and
   signs both off, has not been run, so release 1.0 is not declared.
 - Review row R20 stays open: the cross-gate paths of the regenerator's clone meet setup at 1.0 ns and
@@ -118,9 +120,9 @@ Open:
   +1.7 ps in functional mode at FF (a scan link).
 - The hand-off views were last built on an earlier final database (`runs/views_r1.rst`), not on
   `eco_r6`'s.
-- CI passed on a clean clone with an empty HOME at commit 0cdad30 in 1,763 s (29 minutes, beside the
-  base sign-off run); the aim is 20 minutes. Later commits change records, documents and the 1.0 GHz
-  round scripts, which CI does not run.
+- CI passed on a clean clone with an empty HOME at commit bf88e21 in 1,760 s (29 minutes, alone) and
+  at 0cdad30 in 1,763 s (beside the base sign-off run); the aim is 20 minutes. Later commits change only
+  this file and the run table.
 
 ## Running it
 
