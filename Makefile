@@ -2,11 +2,16 @@
 
 BUILD_DIR ?= build/pcc
 RTL_DIR ?= rtl
-THREADS ?= 4
+# Threads per stage, pinned to the counts that built the signed-off database, so that a rebuild repeats it
+THREADS ?= 8
+GRT_THREADS ?= 12
+DRT_THREADS ?= 14
+RCX_THREADS ?= 12
 
 RTL_FILES = $(RTL_DIR)/pcc_pkg.sv $(filter-out $(RTL_DIR)/pcc_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SETTINGS = flow/config.tcl flow/sdc/pcc.sdc
 OPENROAD = openroad -threads $(THREADS) -exit -no_init
+OPENROAD_AT = openroad -threads $(1) -exit -no_init
 export BUILD_DIR
 
 # Run a stage when the content of its inputs differs from its stamp.
@@ -59,21 +64,21 @@ cts: place
 	@cat $(BUILD_DIR)/cts_report.txt
 
 grt: cts
-	$(call stage,grt,$(BUILD_DIR)/cts.stamp flow/grt.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/grt.tcl,$(BUILD_DIR)/grt.odb)
+	$(call stage,grt,$(BUILD_DIR)/cts.stamp flow/grt.tcl flow/corners.tcl $(SETTINGS),$(call OPENROAD_AT,$(GRT_THREADS)) flow/grt.tcl,$(BUILD_DIR)/grt.odb)
 	@cat $(BUILD_DIR)/grt_report.txt
 
 drt: grt
-	$(call stage,drt,$(BUILD_DIR)/grt.stamp flow/drt.tcl $(SETTINGS),$(OPENROAD) flow/drt.tcl,$(BUILD_DIR)/drt.odb)
+	$(call stage,drt,$(BUILD_DIR)/grt.stamp flow/drt.tcl $(SETTINGS),$(call OPENROAD_AT,$(DRT_THREADS)) flow/drt.tcl,$(BUILD_DIR)/drt.odb)
 
 rcx: drt
-	$(call stage,rcx,$(BUILD_DIR)/drt.stamp flow/rcx.tcl flow/extract.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/rcx.tcl,$(BUILD_DIR)/drt.spef)
+	$(call stage,rcx,$(BUILD_DIR)/drt.stamp flow/rcx.tcl flow/extract.tcl flow/corners.tcl $(SETTINGS),$(call OPENROAD_AT,$(RCX_THREADS)) flow/rcx.tcl,$(BUILD_DIR)/drt.spef)
 	@cat $(BUILD_DIR)/rcx_report.txt
 
 eco: rcx
 	$(call stage,eco,$(BUILD_DIR)/rcx.stamp flow/eco.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco.tcl,$(BUILD_DIR)/eco.odb)
 
 eco_route: eco
-	$(call stage,eco_route,$(BUILD_DIR)/eco.stamp flow/eco_route.tcl flow/eco_route_procs.tcl flow/extract.tcl flow/corners.tcl $(SETTINGS),$(OPENROAD) flow/eco_route.tcl,$(BUILD_DIR)/eco_route.odb)
+	$(call stage,eco_route,$(BUILD_DIR)/eco.stamp flow/eco_route.tcl flow/eco_route_procs.tcl flow/extract.tcl flow/corners.tcl $(SETTINGS),$(call OPENROAD_AT,$(DRT_THREADS)) flow/eco_route.tcl,$(BUILD_DIR)/eco_route.odb)
 	@cat $(BUILD_DIR)/rcx_report.txt $(BUILD_DIR)/eco_report.txt
 
 # Take the final database from the ECO's routing, which ends without violations since eco_r5
