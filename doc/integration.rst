@@ -14,8 +14,9 @@ Views
 -----
 
 ``make views`` writes the views of the base revision's final database into ``build/pcc/views``, and
-``make views REVISION=eco ECO_ROUND=N`` those of round N of the ECO revision into ``build/pcc_eco/views``.
-They are build outputs and are not kept in the repository.
+``make views REVISION=eco`` those of the ECO revision's final database (its last round, filled) into
+``build/pcc_eco/views``. They are build outputs and are not kept in the repository. Run ``views_r2``
+built and read back both on the signed-off databases.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +258,16 @@ own figures (clock skew, idle power, SLVT share, utilization, scan shift, four-s
 Note its thin hold margins at FF: +0.9 ps in shift mode from ``rst_n`` and +1.7 ps in functional mode on
 a scan link, both with the block's own 8 ps hold uncertainty already taken.
 
-The 1.0 GHz revision is not signed off. Its sign-off configuration and ECO round scripts exist, and its
-first round has run on the base (see the README for how far), but ``signoff/pcc_eco.toml`` has not been
-run. The views are checked only by reading each one back, and were last built on an earlier final
-database of the base. They have not been compared with flat timing of the block inside a chip.
+The 1.0 GHz revision is signed off too: run ``signoff_eco_r1`` ends in SIGNOFF PASS at 1.0 ns, with the
+layout frozen against the base (no change in logic, pins, pin order, outline, clock tree or placement),
+and its own figures are met. Its thinnest hold margin is +0.58 ps, on the same reset path in shift mode
+at FF.
+
+Both sign-offs were made on databases that the build made stage by stage. Release 1.0, the one rebuild
+of both revisions from an empty build folder through both sign-offs, is not yet declared; the README says
+how far it is.
+
+The views of both revisions (run ``views_r2``) are checked by reading each one back in the tool that
+consumes it. They have not been compared with flat timing of the block inside a chip. Flat timing can
+read hold inside a block a few picoseconds worse than the block alone, which the margins above do not
+cover.

@@ -86,3 +86,5 @@ ci_r6,CI on a clean clone (0cdad30),,,,,,,,,"env -i with an empty HOME: .ci/run 
 eco1g_r1,eco1g round 1 routed (on eco_r6),1.0,6.7,,5.0,,0,,241173,"round 1 of flow/eco1g.tcl in three sessions (scripts of 0cdad30): 2 LVT to SLVT swaps and 4 hold buffers (6 of 241169 cells); 13 nets routed in 4 passes (122 4 4 0), router 29.5 min at 14 threads, peak 46.6 GB; setup at SS -11.7 to +6.7 ps at 1.0 ns, hold FF +1.8 to +5.0 ps, SS +3.0 to +22.5 ps in the flow extraction; skew 70.6 ps, SLVT 1.76%, utilization 52.17%"
 signoff_eco_r1p,signoff --only slack electrical frozen (eco1g_r1),1.0,6.7,,0.6,,,,,"signoff run signoff/pcc_eco.toml --only slack,electrical,frozen -j 12 on the filled round 1 (configuration of c92837b), 1657 s: slack 36 of 36 and electrical 13 of 13 pass; frozen 6 of 7: 0 changes in every kept class, the item listed failed on except eco1g_* matching no change (entry removed)"
 ci_r7,CI on a clean clone (bf88e21),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1760 s (29 min, nothing else running); aim 20 min"
+views_r2,views (base eco_r6 and eco1g_r1 finals),,,,,,,,,"make views and make views-faults for each revision at 7052556, 2 threads: 13.5 min and 4.2 GB each; LEF, Liberty at SS TT FF, netlist, SPEF and SDC read back clean; every planted fault caught; irq clock-to-output 497.6/368.4/293.4 ps at SS/TT/FF"
+signoff_eco_r1,signoff (eco1g_r1 final),1.0,6.7,,0.58,,0,33432.8,241173,"signoff run signoff/pcc_eco.toml -j 10 --record at 7052556: SIGNOFF PASS pcc_eco, 29 passed, 7094 s, peak 32.5 GB; hold +0.58 ps (shift FF, rst_n); frozen 0 changes; port-register skew 22.9 ps of 50.0; IR 0.91% VDD 0.86% VSS; power 103.6 mW TT; eco_changed_pct 0.0025"

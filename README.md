@@ -30,7 +30,14 @@ every own check beside it passes. Its database is the rebuild `flow_r4` (commit 
 (`runs/eco_r5.rst`). The clean rebuild of both revisions from an empty build folder, which release 1.0
 needs, has not been run.
 
-**The 1.0 GHz revision is not signed off**, and release 1.0 is not declared.
+**The 1.0 GHz revision is signed off.** Run `signoff_eco_r1` (`runs/signoff_eco_r1.rst`) was
+`signoff run signoff/pcc_eco.toml -j 10 --record` on commit 7052556, on round 1 of the ECO (`eco1g_r1`):
+`SIGNOFF PASS pcc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`.
+
+**Release 1.0 is not declared.** Both sign-offs ran on databases that this build made stage by stage;
+the one `make signoff` from an empty build folder, which rebuilds both revisions and signs both off, has
+been started (run `release_r1`, commit 7052556) and has not finished (see What is closed and what is
+open).
 
 ### Base revision at 962 MHz
 
@@ -69,19 +76,25 @@ needs, has not been run.
 ### 1.0 GHz revision (timing ECO of the base)
 
 The 1.0 GHz revision is a scripted timing ECO on the base's routed database (`flow/eco1g.tcl` and
-`flow/eco1g_route.tcl`, `make eco1g`, sign-off configuration `signoff/pcc_eco.toml`). Round 1 ran on the signed-off base and was routed with no violation (`eco1g_r1`, `runs/eco1g_r1.rst`): 6 cells changed, setup +6.7 ps at SS at 1.0 ns in the flow's extraction. The whole `signoff/pcc_eco.toml` has not been run; the partial run `signoff_eco_r1p` passed slack and electrical at 1.0 ns (`runs/eco1g_r1.rst`).
+`flow/eco1g_route.tcl`, `make eco1g`, sign-off configuration `signoff/pcc_eco.toml`). Round 1 ran on the
+signed-off base and was routed with no violation (`eco1g_r1`, `runs/eco1g_r1.rst`, scripts of 0cdad30):
+2 cells swapped from LVT to SLVT on the one failing path and 4 hold buffers. `signoff_eco_r1` signed it
+off at 1.0 ns.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 1.0 ns, both modes, SS, TT and FF | at least 0 ps | -11.7 ps at SS before the round, +6.7 ps after it (2 cells LVT to SLVT), flow's extraction at SS and FF; not signed off | `eco1g_r1` (0cdad30 scripts) |
-| Hold at 1.0 ns | at least 0 ps | +5.0 ps at FF and +22.5 ps at SS after 4 hold buffers (+1.8 and +3.0 ps before), flow's extraction; not signed off | same |
-| Instances changed against the base | at most 4% | 6 of 241,169 standard cells (0.00%; fill, taps and macros aside): 4 added, 2 resized, none moved | same |
-| SLVT share | at most 28% | 1.76% | same |
+| Setup at 1.0 ns, both modes, SS, TT and FF | at least 0 ps | +6.7 ps at SS: met (-11.7 ps before the round, flow's extraction) | `signoff_eco_r1` (7052556) |
+| Hold at 1.0 ns, both modes, SS, TT and FF | at least 0 ps | +0.58 ps (shift mode, FF, `rst_n`); +5.0 ps in functional mode at FF: met | same |
+| Port registers against their mean clock arrival | within 5% of the period | 22.9 ps at SS against 50.0 ps, 0 of 170 over: met | same |
+| Slew, capacitance, fanout; clock slew | limits as the base | 0 pins over, worst slew 0.306 ns; clock slew 28.4 ps: met | same |
+| Static IR drop per rail | at most 3% | VDD 0.91%, VSS 0.86%: met | same |
+| Power at the workload | (reported) | 103.6 mW at 1.0 GHz, TT | same |
+| Frozen: function, outline, pins, macros, clock tree | no change | 0 changes in logic, pins, pin order, outline, clock tree and placement; `rtl` and `equiv` pass | same |
+| Instances changed against the base | at most 4% | 6 of 241,169 standard cells (0.0025%; fill, taps and macros aside): 4 added, 2 resized, none moved | `eco1g_r1`; `signoff_eco_r1` |
+| SLVT share | at most 28% | 1.76% | own figure, `eco1g_r1` |
 | Clock skew over every sink of clk | at most 80 ps | 70.6 ps at SS | same |
 | Utilization | 50 to 54% | 52.17% | same |
 | Standard-cell idle power | at most 15% of full load | 7.97% | same |
-| Sign-off slack and electrical at 1.0 ns | every item | slack 36 of 36 (setup +6.7 ps at SS, hold +0.6 ps at FF), electrical 13 of 13: pass | `signoff_eco_r1p` (c92837b) |
-| Frozen layout, equivalence to the RTL | `[frozen]`, `rtl`, `equiv` | frozen: 0 changes in logic, pins, pin order, outline, clock tree and placement, but the item `listed` failed on an `except` entry that matched no change (removed since); `rtl` and `equiv` not run | same |
 
 ## RTL freeze
 
@@ -93,8 +106,8 @@ of 336.312 x 336.420 um around a core of 331.992 x 332.100 um, and the pins in t
 
 ## What is closed and what is open
 
-Figures here come from `signoff_r5` on commit 0cdad30 and the own checks beside it, unless another run
-is named.
+Figures here come from `signoff_r5` on commit 0cdad30 for the base and `signoff_eco_r1` on commit 7052556
+for the 1.0 GHz revision, and from the own checks beside them, unless another run is named.
 
 Closed: the specification (`doc/`), the bit-exact model, every unit at full size, the testbench with
 twelve runs that pass bit for bit, also from random starts and at gate level, coverage and mutants, the
@@ -102,28 +115,25 @@ four-state reset run, the constraints in both modes, the flow from synthesis to 
 after each stage, the scan shift simulation through every chain, the size under the corrected limits,
 the floorplan on the fixed outline with the final pin order and its CI check, the synthesis that keeps
 register names, the post-route repair and the incremental routing of the whole block (`runs/eco_r5.rst`),
-and the base revision's sign-off: SIGNOFF PASS with every own figure met (`runs/signoff_r5.rst`). The
-hand-off views (`make views`, `runs/views_r1.rst`, on an earlier database), the 1.0 GHz revision's
-sign-off configuration and round scripts, and `doc/integration.rst` are written.
+the base revision's sign-off (SIGNOFF PASS with every own figure met, `runs/signoff_r5.rst`), the 1.0 GHz
+revision's sign-off (SIGNOFF PASS, `runs/signoff_eco_r1.rst`, with its own figures met), the hand-off
+views of both final databases, each read back by the tool that consumes it and each check seen to fail on
+a broken view (`runs/views_r2.rst`), and `doc/integration.rst`. `signoff/pending` is empty.
 
 Open:
-- The 1.0 GHz revision (`eco_revision` in `signoff/pending`): round 1 is routed (`runs/eco1g_r1.rst`),
-  but the whole `signoff/pcc_eco.toml` has not been run; its partial run `signoff_eco_r1p` passed slack
-  and electrical and failed the frozen check on a stale `except` entry, since removed. The hold margin at
-  1.0 ns is +0.6 ps (shift mode, FF, `rst_n`).
-- Release 1.0: the one clean `make signoff` from an empty build folder, which builds both revisions and
-  signs both off, has not been run, so release 1.0 is not declared.
+- Release 1.0 is not declared. Run `release_r1` rebuilds the block from an empty build folder in a clean
+  clone of commit 7052556 (`runs/release_r1.rst`); at this commit it had reached global routing, and
+  both sign-offs and the ECO round on its databases are still to run.
 - Review row R20 stays open: the cross-gate paths of the regenerator's clone meet setup at 1.0 ns and
   hold at FF, but its registers arrive 25.6 ps after the main gate's at SS against a bound of 10 ps
   (`runs/regen_clone_r1.rst`, on `flow_r4`; the ECO changed no clock cell).
-- Hold margins are thin though met: +0.9 ps in shift mode at FF (`rst_n` to its synchronizer) and
-  +1.7 ps in functional mode at FF (a scan link).
-- The hand-off views were last built on an earlier final database (`runs/views_r1.rst`), not on
-  `eco_r6`'s.
-- CI passed on a clean clone with an empty HOME at commit bf88e21 in 1,760 s (29 minutes, alone) and
-  at 0cdad30 in 1,763 s (beside the base sign-off run); the aim is 20 minutes. Later commits change only
-  this file and the run table.
-
+- Hold margins are thin though met: +0.9 ps on the base and +0.58 ps on the 1.0 GHz revision, both in
+  shift mode at FF from `rst_n` to its first synchronizer stage, with the constraints' 8 ps hold
+  uncertainty already taken.
+- The views are checked by reading each one back; they have not been compared with flat timing of the
+  block inside a chip.
+- CI passed on a clean clone with an empty HOME at commit bf88e21 in 1,760 s (29 minutes); the aim is 20
+  minutes.
 ## Running it
 
 You need the tools installed on the design machine: Verilator 5, Icarus Verilog 13, Yosys 0.69 with
@@ -157,7 +167,14 @@ database into `build/pcc/views` and reads each one back (`REVISION=eco` for the 
 `make eco1g` runs one round of the 1.0 GHz ECO (`ECO_ROUND=N`) into `build/pcc_eco` in three sessions
 (repair and placement, routing alone, timing of the routed round), `make eco1g-placed` stops a round
 before routing, and `make eco1g-rounds` runs rounds 1 to `ECO_ROUNDS`, each again only when its inputs
-changed.
+changed. `make views-faults` breaks a copy of each view and checks that its read-back fails.
+
+The stages run at pinned thread counts, those that built the signed-off databases: 8 threads, global
+route and extraction 12, detailed and ECO routing 14 (`THREADS`, `GRT_THREADS`, `RCX_THREADS`,
+`DRT_THREADS`). Detailed and ECO routing need about 45 GB each and should run alone on a 47 GB machine;
+the whole sign-off run of the 1.0 GHz revision peaked at 32.5 GB. From an empty build folder, the base
+takes about four hours to GDS on 15 cores, each sign-off run about two hours, and an ECO round about 50
+minutes. For a release, run `make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS="--record --release"`.
 
 ## Layout of the repository
 
