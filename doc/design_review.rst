@@ -154,7 +154,9 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
        the 1.0 GHz revision it would change the frozen clock tree.
      - minor
      - The ECO repairs data paths only, and no ECO round changes a clock net, gate or balance buffer.
-     - sign-off's clocks check on the final database, and the frozen check of the 1.0 GHz revision
+     - sign-off's clocks check on the final database, and the frozen check of the 1.0 GHz revision.
+       Run ``signoff_eco_r1``: the frozen check finds 0 changes in the clock tree, and every port register
+       of ``clk`` lies within 22.9 ps of the mean at SS against 50 ps. Closed
    * - R20
      - The regenerator's gate clone (``runs/skew_r1.rst``) keeps the gating function and the idle power,
        and its line at x = 150 um falls in the gap between the unit's two groups, so no dense group is
@@ -169,7 +171,9 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
        (``u_regen.token_j``) within 52 ps in sign-off's clocks check. Run on the routed rebuild
        ``flow_r4`` (``runs/regen_clone_r1.rst``): skew 70.7 ps, cross-gate setup at 1.0 ns (+43.8 ps) and
        hold at FF (+25.0 ps) met; the two means differ by 9.0 ps at FF and 25.6 ps at SS, so the SS bound
-       is missed; the clocks check has not yet run on that database. Still open
+       is missed. Sign-off's clocks check on the final databases, which keep that tree, passes: the port
+       registers lie within 22.9 ps of the mean at SS (``u_regen.token_j[10][11]`` the farthest) in
+       ``signoff_r5`` and ``signoff_eco_r1``. The SS bound on the two means stays missed. Still open
 
 A second reading of the plan against the requirements found the cases below. The fixes for S1 to S3 add
 ports, which :doc:`interface` specifies under Frame numbers. They are in the RTL and the bench since

@@ -88,3 +88,4 @@ signoff_eco_r1p,signoff --only slack electrical frozen (eco1g_r1),1.0,6.7,,0.6,,
 ci_r7,CI on a clean clone (bf88e21),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1760 s (29 min, nothing else running); aim 20 min"
 views_r2,views (base eco_r6 and eco1g_r1 finals),,,,,,,,,"make views and make views-faults for each revision at 7052556, 2 threads: 13.5 min and 4.2 GB each; LEF, Liberty at SS TT FF, netlist, SPEF and SDC read back clean; every planted fault caught; irq clock-to-output 497.6/368.4/293.4 ps at SS/TT/FF"
 signoff_eco_r1,signoff (eco1g_r1 final),1.0,6.7,,0.58,,0,33432.8,241173,"signoff run signoff/pcc_eco.toml -j 10 --record at 7052556: SIGNOFF PASS pcc_eco, 29 passed, 7094 s, peak 32.5 GB; hold +0.58 ps (shift FF, rst_n); frozen 0 changes; port-register skew 22.9 ps of 50.0; IR 0.91% VDD 0.86% VSS; power 103.6 mW TT; eco_changed_pct 0.0025"
+ci_r8,CI on a clean clone (5a3bf34),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 2219 s (37 min, beside the release rebuild release_r1 in global and detailed routing); aim 20 min"

@@ -132,8 +132,8 @@ Open:
   uncertainty already taken.
 - The views are checked by reading each one back; they have not been compared with flat timing of the
   block inside a chip.
-- CI passed on a clean clone with an empty HOME at commit bf88e21 in 1,760 s (29 minutes); the aim is 20
-  minutes.
+- CI passed on a clean clone with an empty HOME at commit 5a3bf34 in 2,219 s (37 minutes, beside the
+  release rebuild's routing) and at bf88e21 in 1,760 s (29 minutes, alone); the aim is 20 minutes.
 ## Running it
 
 You need the tools installed on the design machine: Verilator 5, Icarus Verilog 13, Yosys 0.69 with
