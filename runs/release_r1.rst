@@ -46,8 +46,98 @@ Step 1: synthesis to global route
      - 2,142
      - tree report equal; the detailed placement after it mirrored 82,311 cells against 82,312 (HPWL
        1,227,802.5 um against 1,227,803.0)
+   * - grt
+     - 4,820
+     - the same repairs (272 buffers in 141 nets for slew, 1,577 cells resized and 5 buffers for setup,
+       3,350 hold buffers for 3,400 endpoints); setup at 1.0 ns -1.4 ps against -31.6 ps, at 1.0395 ns
+       +38.1 ps against +7.9 ps; hold +10.7 ps, as before
 
-The stages ran beside the sign-off run ``signoff_eco_r1`` and the views ``views_r2``, so their times are
-longer than alone. The synthesis is not bit for bit repeatable in the names that ``insbuf`` gives, and
-from the tree stage on the rebuild can differ from the signed-off database in small ways; its own
-sign-off judges it.
+Step 1 took 2 h 31 min at a peak of 9.5 GB. Its stages ran beside the sign-off run ``signoff_eco_r1``
+and the views ``views_r2``, so their times are longer than alone.
+
+The synthesis is not repeatable bit for bit: the tie nets that ``insbuf`` buffers get their names in
+another pairing. Why was not looked into. From the tree stage on, the rebuild therefore differs from the signed-off database in small
+ways, and its own sign-off run judges it.
+
+Step 2: detailed routing to GDS
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result, against the signed-off build
+   * - drt
+     - 4,015
+     - 8 passes (53,282 5,697 3,391 64 18 9 9 0) to 0 violations, 1,423,225 um of wire; the signed-off
+       build took 7 passes (53,520 ... 0) to 1,425,384 um
+   * - rcx
+     - 678
+     - setup at 1.0 ns -2.0 ps against -14.5 ps, at 1.0395 ns +37.5 ps against +25.0 ps; hold +0.6 ps
+       against +1.6 ps (flow's extraction, SS and FF)
+   * - eco
+     - 469
+     - post-route repair: 22 slew violations, 27 buffers in 21 nets and 1 resize, 53 nets to route again
+       (signed-off build: 36, 37 buffers in 35 nets, 71 nets)
+   * - eco_route
+     - 3,669
+     - 53 nets routed (318 without wires after the repair) in 4 passes (613 161 161 0) to 0
+       violations, at a peak of 46.6 GB; then the stage's own extraction: setup at 1.0 ns -1.4 ps, at
+       1.0395 ns +38.1 ps; hold +0.4 ps at SS, ``scan_in[8]`` to ``u_replica.hist_diff[2][10]/SI``
+       (signed-off build: -11.7 ps, +27.8 ps and +1.8 ps)
+   * - final, gds
+     - 34, 34
+     - ``final.odb`` sha256 95f10db5, not the signed-off database (d0d47a0c)
+
+Step 2 took 2 h 28 min at a peak of 46.6 GB (``/usr/bin/time``).
+
+
+State when the session ended
+----------------------------
+
+Steps 1 and 2 ended without error: the rebuilt base is at GDS. A partial run on it, ``signoff run
+signoff/pcc.toml --only slack -j 12 --out build/signoff/release_slack_p``, was stopped unfinished to land,
+after four of its six timing runs. Their worst slacks, read from the runs' reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Hold
+     - Setup
+   * - func, TT
+     - +0.5 ps, ``scan_in[8]`` to ``u_replica.hist_diff[2][10]/SI``
+     - +780 ps
+   * - shift, SS
+     - +0.3 ps, the same path
+     - +5.26 ns
+   * - shift, TT
+     - +0.5 ps, the same path
+     - +5.72 ns
+   * - shift, FF
+     - **-0.3 ps**, ``rst_n`` to ``u_resets.u_core_clk.stage1/D``
+     - +5.94 ns
+   * - func, SS and FF
+     - not run when stopped
+     - not run
+
+So the rebuilt base misses hold by 0.3 ps and would not sign off as it stands. The cause is in the flow's
+constraints, not in the rebuild: the flow repairs hold with the functional constraints only (scan enable
+left free), in which ``rst_n`` has its hold dropped, since the reset is asynchronous there. In shift
+mode ``rst_n`` has a minimum input delay of 0 against the tree's mean arrival, so its path to the first
+synchronizer stage is held for hold there, and no repair of the flow ever sees it. ``signoff_r5`` met it
+with +0.9 ps and ``signoff_eco_r1`` with +0.58 ps, with no margin planned; the rebuild, whose tree
+placement differs by one mirrored cell, misses it. ``scan_in[8]`` to ``u_replica.hist_diff[2][10]/SI``,
++0.3 ps, is under the post-route repair's 3 ps hold margin after the ECO's routing: the repair ran on
+the extraction before that routing.
+
+The fix is to let the flow's hold repair see the shift-mode hold of ``rst_n`` (a flow-only constraint
+with its reason, or a repair pass with the shift constraints) and to repair hold again after the
+ECO's routing, or with a margin that covers it; then the rebuild runs again from the stage that changed.
+
+
+Not run yet: the fix above; step 3, ``make eco1g-rounds`` (round 1 of the ECO on the rebuilt base, about 50 minutes,
+which needs the machine's memory alone), and step 4, ``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS="--record
+--release"`` in the same clone after it is brought to the landing commit, whose changes since 7052556
+touch no stage input: it finds every stage unchanged and runs both sign-offs and the own checks.

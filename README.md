@@ -36,8 +36,8 @@ needs, has not been run.
 
 **Release 1.0 is not declared.** Both sign-offs ran on databases that this build made stage by stage;
 the one `make signoff` from an empty build folder, which rebuilds both revisions and signs both off, has
-been started (run `release_r1`, commit 7052556) and has not finished (see What is closed and what is
-open).
+been started (run `release_r1`, commit 7052556): the base is rebuilt to GDS, and the ECO round and the
+sign-off runs on the rebuild have not run (see What is closed and what is open).
 
 ### Base revision at 962 MHz
 
@@ -121,15 +121,24 @@ views of both final databases, each read back by the tool that consumes it and e
 a broken view (`runs/views_r2.rst`), and `doc/integration.rst`. `signoff/pending` is empty.
 
 Open:
-- Release 1.0 is not declared. Run `release_r1` rebuilds the block from an empty build folder in a clean
-  clone of commit 7052556 (`runs/release_r1.rst`); at this commit it had reached global routing, and
-  both sign-offs and the ECO round on its databases are still to run.
+- Release 1.0 is not declared. Run `release_r1` rebuilt the base from an empty build folder in a clean
+  clone of commit 7052556 to GDS without error (`runs/release_r1.rst`, 5 h in two make steps); the ECO
+  round on it, both sign-off runs and the own checks are still to run. The rebuild is not the signed-off
+  database bit for bit: synthesis names some tie nets differently, and from the tree stage on the
+  results differ slightly (setup at 1.0395 ns +38.1 ps, hold +0.4 ps in the flow's extraction, against
+  +27.8 and +1.8 ps).
+  A partial sign-off run on the rebuild (timing only, four of six mode and corner runs, stopped to land)
+  found hold **-0.3 ps** in shift mode at FF on `rst_n` to its first synchronizer stage: the flow's hold
+  repair reads only the functional constraints, where that path has no hold check, so the +0.9 and
+  +0.58 ps of the two sign-offs were not planned margin. The rebuild would not sign off as it stands; the
+  flow needs the fix that `runs/release_r1.rst` names, and the rebuild then runs again from that stage.
 - Review row R20 stays open: the cross-gate paths of the regenerator's clone meet setup at 1.0 ns and
   hold at FF, but its registers arrive 25.6 ps after the main gate's at SS against a bound of 10 ps
   (`runs/regen_clone_r1.rst`, on `flow_r4`; the ECO changed no clock cell).
 - Hold margins are thin though met: +0.9 ps on the base and +0.58 ps on the 1.0 GHz revision, both in
   shift mode at FF from `rst_n` to its first synchronizer stage, with the constraints' 8 ps hold
-  uncertainty already taken.
+  uncertainty already taken. The flow does not repair that path (see Release 1.0 above), so these
+  margins were not planned.
 - The views are checked by reading each one back; they have not been compared with flat timing of the
   block inside a chip.
 - CI passed on a clean clone with an empty HOME at commit 5a3bf34 in 2,219 s (37 minutes, beside the
