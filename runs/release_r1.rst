@@ -97,32 +97,18 @@ State when the session ended
 ----------------------------
 
 Steps 1 and 2 ended without error: the rebuilt base is at GDS. A partial run on it, ``signoff run
-signoff/pcc.toml --only slack -j 12 --out build/signoff/release_slack_p``, was stopped unfinished to land,
-after four of its six timing runs. Their worst slacks, read from the runs' reports:
+signoff/pcc.toml --only slack -j 12 --out build/signoff/release_slack_p`` (2,099 s), ends::
 
-.. list-table::
-   :header-rows: 1
+   FAIL  slack        35 of 36 items passed, 2099 s
+         fail hold/shift/FF: -0.000328 ns (at least 0), rst_n to u_resets.u_core_clk.stage1$_DFF_P_/D;
+         1 of 56748 endpoints miss, by 0.000328 ns in all
+   figures: period_ns=1.0395 setup_slack_ns=0.038106 hold_slack_ns=-0.000328
 
-   * - Mode and corner
-     - Hold
-     - Setup
-   * - func, TT
-     - +0.5 ps, ``scan_in[8]`` to ``u_replica.hist_diff[2][10]/SI``
-     - +780 ps
-   * - shift, SS
-     - +0.3 ps, the same path
-     - +5.26 ns
-   * - shift, TT
-     - +0.5 ps, the same path
-     - +5.72 ns
-   * - shift, FF
-     - **-0.3 ps**, ``rst_n`` to ``u_resets.u_core_clk.stage1/D``
-     - +5.94 ns
-   * - func, SS and FF
-     - not run when stopped
-     - not run
+Setup is +38.1 ps (+27.8 ps in ``signoff_r5``). The worst hold of each other mode and corner, read from
+the runs' reports, is +0.3 to +0.6 ps on ``scan_in[8]`` to ``u_replica.hist_diff[2][10]/SI`` (func SS,
+TT, FF; shift SS, TT).
 
-So the rebuilt base misses hold by 0.3 ps and would not sign off as it stands. The cause is in the flow's
+So the rebuilt base misses hold by 0.33 ps on one endpoint and would not sign off as it stands. The cause is in the flow's
 constraints, not in the rebuild: the flow repairs hold with the functional constraints only (scan enable
 left free), in which ``rst_n`` has its hold dropped, since the reset is asynchronous there. In shift
 mode ``rst_n`` has a minimum input delay of 0 against the tree's mean arrival, so its path to the first
@@ -136,8 +122,7 @@ The fix is to let the flow's hold repair see the shift-mode hold of ``rst_n`` (a
 with its reason, or a repair pass with the shift constraints) and to repair hold again after the
 ECO's routing, or with a margin that covers it; then the rebuild runs again from the stage that changed.
 
-
-Not run yet: the fix above; step 3, ``make eco1g-rounds`` (round 1 of the ECO on the rebuilt base, about 50 minutes,
-which needs the machine's memory alone), and step 4, ``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS="--record
---release"`` in the same clone after it is brought to the landing commit, whose changes since 7052556
-touch no stage input: it finds every stage unchanged and runs both sign-offs and the own checks.
+Not run yet: the fix above, after which the clone is brought to the fixing commit and make reruns only
+the stages whose inputs changed; step 3, ``make eco1g-rounds`` (round 1 of the ECO on the rebuilt base,
+about 50 minutes, which needs the machine's memory alone); and step 4, ``make signoff SIGNOFF_JOBS=10
+SIGNOFF_FLAGS="--record --release"`` in the same clone, which runs both sign-offs and the own checks.

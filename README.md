@@ -127,8 +127,8 @@ Open:
   database bit for bit: synthesis names some tie nets differently, and from the tree stage on the
   results differ slightly (setup at 1.0395 ns +38.1 ps, hold +0.4 ps in the flow's extraction, against
   +27.8 and +1.8 ps).
-  A partial sign-off run on the rebuild (timing only, four of six mode and corner runs, stopped to land)
-  found hold **-0.3 ps** in shift mode at FF on `rst_n` to its first synchronizer stage: the flow's hold
+  A partial sign-off run on the rebuild (`--only slack`, run `release_slack_p`) fails on one endpoint:
+  hold **-0.33 ps** in shift mode at FF on `rst_n` to its first synchronizer stage (setup +38.1 ps): the flow's hold
   repair reads only the functional constraints, where that path has no hold check, so the +0.9 and
   +0.58 ps of the two sign-offs were not planned margin. The rebuild would not sign off as it stands; the
   flow needs the fix that `runs/release_r1.rst` names, and the rebuild then runs again from that stage.
