@@ -1,7 +1,16 @@
 # PCC scan helpers
 
 # Find the clock port behind a clock net
+# Each net's answer is kept, because finding a driver walks all of the net's pins, and an unbuffered
+# branch net has thousands of flops that each ask for it.
 proc clock_root {net} {
+    set key [$net getName]
+    if {![info exists ::clock_root_found($key)]} {
+        set ::clock_root_found($key) [find_clock_root $net]
+    }
+    return $::clock_root_found($key)
+}
+proc find_clock_root {net} {
     foreach bterm [$net getBTerms] {
         return [$bterm getName]
     }
@@ -24,7 +33,15 @@ proc clock_root {net} {
 
 # Find the branch gate behind a clock net
 # A branch gate is the always-on gate or a unit gate; a memory wrapper's gate belongs to the branch above it.
+# Each net's answer is kept, as for clock_root.
 proc clock_branch {net} {
+    set key [$net getName]
+    if {![info exists ::clock_branch_found($key)]} {
+        set ::clock_branch_found($key) [find_clock_branch $net]
+    }
+    return $::clock_branch_found($key)
+}
+proc find_clock_branch {net} {
     foreach bterm [$net getBTerms] {
         return [$bterm getName]
     }
