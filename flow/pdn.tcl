@@ -32,13 +32,6 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# Check every supply
-set report [open $build_dir/pdn_report.txt w]
-foreach net {VDD VSS} {
-    set failed [catch {check_power_grid -net $net -floorplanning} message]
-    puts $report "check_power_grid $net [expr {$failed ? "fail: $message" : "pass"}]"
-}
-close $report
-puts [exec cat $build_dir/pdn_report.txt]
-
+# The grid's connectivity is checked by flow/ci_check.tcl on the stitched database, where a break fails
+# CI, and by sign-off's grid check. The same check here took 155 s and only wrote a report.
 write_db $build_dir/pdn.odb
