@@ -31,7 +31,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn ir scan global stitch place cts grt drt rcx eco eco_route final gds floorplan-check flow-ci clean
+.PHONY: synth floorplan pdn ir scan global stitch place place-report cts grt drt rcx eco eco_route final gds floorplan-check flow-ci clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/config.tcl,RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,$(BUILD_DIR)/synth.v)
@@ -57,9 +57,13 @@ stitch: global
 
 place: stitch
 	$(call stage,place,$(BUILD_DIR)/stitch.stamp flow/place.tcl $(SETTINGS),$(OPENROAD) flow/place.tcl,$(BUILD_DIR)/place.odb)
+
+# Report the placement; the tree stage waits for it, and CI's placement gate does not
+place-report: place
+	$(call stage,place_report,$(BUILD_DIR)/place.stamp flow/place_report.tcl $(SETTINGS),$(OPENROAD) flow/place_report.tcl,$(BUILD_DIR)/place_report.txt)
 	@cat $(BUILD_DIR)/place_report.txt
 
-cts: place
+cts: place place-report
 	$(call stage,cts,$(BUILD_DIR)/place.stamp flow/cts.tcl flow/corners.tcl flow/balance.tcl $(SETTINGS),$(OPENROAD) flow/cts.tcl,$(BUILD_DIR)/cts.odb)
 	@cat $(BUILD_DIR)/cts_report.txt
 

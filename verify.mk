@@ -46,20 +46,21 @@ random-start:
 bench-ci:
 	signoff run signoff/pcc.toml --only $(SIGNOFF_CI_CHECKS) $(if $(SIGNOFF_CI_JOBS),-j $(SIGNOFF_CI_JOBS)) --out build/signoff/ci_bench
 
-# Judge the constraints and taps on the stitched database
-early-ci: flow-ci
+# Judge the constraints and taps on the stitched database, beside the placement gate
+early-ci: stitch
 	signoff run signoff/pcc.toml --early $(BUILD_DIR)/stitch.odb -j $(THREADS) --out build/signoff/ci_early
 
 # Run the CI checks side by side
-# The bench, coverage and mutants take about ten minutes beside the flow's twenty, so they run together,
-# and the early sign-off run and placement share the stitched database. Output is kept per target.
-CI_JOBS ?= 4
+# The bench, coverage and mutants (about 19 minutes, most of it the mutants) run beside the flow to
+# placement, and once the scan chains are stitched the placement gate, the stitched database's gate and
+# the early sign-off run share that database. Output is kept per target.
+CI_JOBS ?= 5
 CI_THREADS ?= 8
 CI_SIGNOFF_JOBS ?= 4
 ci:
 	@mkdir -p $(BUILD_DIR)
 	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(CI_THREADS) SIGNOFF_CI_JOBS=$(CI_SIGNOFF_JOBS) \
-	    model cases-check fourstate bench-ci early-ci floorplan-ci
+	    model cases-check fourstate bench-ci flow-ci early-ci floorplan-ci
 	@echo "ci: passed"
 
 # Hold the legalized placement to the floorplan and scan targets, projecting the tree's growth
