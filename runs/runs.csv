@@ -93,6 +93,9 @@ release_r1,gds (rebuild from an empty build folder),1.0395,38.1,0.0,0.4,,0,,,"cl
 release_slack_p,signoff --only slack (release_r1 base),1.0395,38.1,,-0.33,,,,,"signoff run signoff/pcc.toml --only slack -j 12 in the release clone, 2099 s: FAIL slack 35 of 36, hold/shift/FF -0.328 ps on rst_n to u_resets.u_core_clk.stage1/D, 1 of 56748 endpoints (the flow repairs hold with the functional constraints only, where rst_n hold is dropped); other corners +0.3 to +0.6 ps on scan_in[8] to u_replica.hist_diff[2][10]/SI"
 hold_scope_r1,probe of the post-route hold repair (release_r1 drt.odb),1.0395,37.5,,3.25,,,,,"two OpenROAD sessions on the release clone at 7052556, nothing written: worst FF hold with the functional constraints +3.25 ps (scan_in[8], sign-off +0.3 after the ECO), so the 3 ps repair found nothing; rst_n in shift form +0.61 ps (sign-off -0.33); repair at 8 ps in shift form: 18 endpoints, 6 buffers; flow/hold_scope.tcl at adc5fab"
 ci_r9,CI on a clean clone (f3d8630),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1723 s (29 min, beside the release sign-offs' last checks); stages synth 335 s, pdn 158 s, global 604 s, stitch 181 s, place 286 s; mutants 1075 s beside them; aim 20 min"
-rec_frozen_eco,signoff --only frozen,placement,goals --record (release clone pcc_eco),1.0,,,,,,33433.6,,"two runs at adc5fab: --only frozen --record failed (record: the checks that ran gave no figure); --only frozen,placement,goals --record renewed eco_changed_pct 0.000829 (1 added, 1 resized, 0 moved), cell area, core and die area in runs/signoff.csv (commit f3d8630); goals 2 of 4 (period not measured under --only)"
+rec_frozen_eco,"signoff --only frozen,placement,goals --record (release clone pcc_eco)",1.0,,,,,,33433.6,,"two runs at adc5fab: --only frozen --record failed (record: the checks that ran gave no figure); --only frozen,placement,goals --record renewed eco_changed_pct 0.000829 (1 added, 1 resized, 0 moved), cell area, core and die area in runs/signoff.csv (commit f3d8630); goals 2 of 4 (period not measured under --only)"
 release_r2,signoff --release (both revisions from the release clone),1.0395,38.1,,3.07,0,0,33433.6,241177,"release clone of release_r1 at adc5fab/f3d8630 under env -i: make gds from the eco stage (46 min, 46.1 GB; eco 18 hold buffers, eco_route 0 violations), make eco1g-rounds (45 min, 47.9 GB; 1 Vt swap, 1 buffer), make signoff-base and signoff-eco with SIGNOFF_FLAGS=--release side by side: SIGNOFF PASS pcc 28 passed, SIGNOFF PASS pcc_eco 29 passed; 1.0 GHz setup +8.9 ps hold +8.1 ps; base hold +3.07 ps (scan link to u_solver.largest_tap[25]/SI); own checks pass, idle power 7.96/7.97%; views and view faults pass; release 1.0 declared at f3d8630"
 ci_r10,CI on a clean clone (1d93c36),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1855 s (31 min, alone); aim 20 min"
+synth_order_r1,synth (scratch runs of flow/synth.tcl at 26b15b7),,,,,,,,217597,"12 Yosys sessions with RTLIL dumps: identical after synth, wire order differs right after splitnets (same wires; pass orders them by address); YOSYS_MAX_THREADS=1 and setarch -R each do not cure it; from the read-back RTLIL the steps repeat; sort after each splitnets gives byte-identical synth.v but 216777 cells; not in the flow"
+ci_speed_r1,profile of the CI pole stages (main build databases),,,,,,,,,"per-command times: pdn check_power_grid 155 s (report only), stitch clock lookups 234 s, floorplan check lookups 168 s -> 9 s, place reports about 60 s; changed scripts give byte-identical pdn.odb, stitch.odb, scan_chains.txt and reports (aa051a8, bfb982e, 8b8a132)"
+ci_r11,CI on a clean clone (8b8a132),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1376 s (23 min; two synthesis sessions beside its first minutes); synth 379 s, pdn 10 s, global 711 s, stitch 3 s, place 243 s; mutants 1166 s beside them; aim 20 min"

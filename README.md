@@ -34,8 +34,11 @@ stage that changed (the post-route repair) to GDS; the 1.0 GHz round followed, t
 `make signoff-base SIGNOFF_FLAGS=--release` at adc5fab and `make signoff-eco SIGNOFF_FLAGS=--release` at
 f3d8630, which differs from adc5fab only in records (the renewed record of `pcc_eco`). `lock` is not
 applicable in the clone, where the locked originals are not present; it passes in the main tree. The
-figures below are those of `release_r2` unless another run is named. Commits after f3d8630 change only
-records and documents.
+figures below are those of `release_r2` unless another run is named. Commits after f3d8630 change
+records and documents, and three scripts of the flow for CI's time (aa051a8, bfb982e, 8b8a132): on the
+same inputs their stage databases and reports are byte-identical to the earlier scripts'
+(`runs/ci_speed_r1.rst`), but the stamps of the stages from `pdn` on follow the script texts, so a
+build from f3d8630 reruns those stages at a later commit.
 
 ## Targets and results
 
@@ -132,19 +135,25 @@ Open:
   repair pass on the extraction of the first pass's routed wires would close this; it is not in the
   released flow (`runs/hold_scope_r1.rst`, follow-up).
 - The rebuild is not bit-identical to an earlier build of the same commit: synthesis pairs the buffers
-  that `insbuf` puts on tie nets with different net names (190 lines of 1.26 million in `synth.v`, the
-  cell and net counts equal), and results differ slightly from the tree stage on (`runs/release_r1.rst`).
-  Two reads of the RTL gave byte-identical RTLIL; the cause later in synthesis has not been found.
+  that `insbuf` puts on tie nets with different net names (about 400 changed lines of 1.26 million in
+  `synth.v`, the cell statistics identical), and results differ slightly from the tree stage on
+  (`runs/release_r1.rst`). The cause is located (`runs/synth_order_r1.rst`): right after `splitnets` the
+  same wires stand in another order, which the pass takes from the wires' addresses, and the passes that
+  pick among aliased wires follow that order. Yosys's `sort` after each `splitnets` made two syntheses
+  byte-identical, but it changes the mapping (216,777 cells against 217,597), so it waits for a release
+  run that rebuilds from synthesis; it is not in the flow.
 - Review row R20 stays open: the cross-gate paths of the regenerator's clone meet setup at 1.0 ns and
   hold at FF, but its registers arrive 25.6 ps after the main gate's at SS against a bound of 10 ps
   (`runs/regen_clone_r1.rst`, on `flow_r4`; the ECO changes no clock cell).
 - The views are checked by reading each one back; they have not been compared with flat timing of the
   block inside a chip.
-- CI passed on a clean clone with an empty HOME at commit f3d8630 in 1,723 s (29 minutes, beside the
-  release run's last checks; run `ci_r9`) and at 1d93c36 in 1,855 s (31 minutes, alone; run `ci_r10`); the aim is 20 minutes. Its long pole is the flow from
-  synthesis to the legalized placement, which the floorplan check needs: 1,582 s of stage time in that
-  run (synthesis 335 s, global placement 604 s, the placement stage with its repair 286 s) at the
-  pinned thread count.
+- CI passed on a clean clone with an empty HOME at commit 8b8a132 in 1,376 s (23 minutes, run `ci_r11`,
+  with two synthesis sessions of `synth_order_r1` beside its first minutes), against 1,855 s at 1d93c36
+  (`ci_r10`); the aim is 20 minutes. The grid check of the `pdn` stage, the clock lookups of stitching and
+  of the floorplan check, and the placement reports took about 560 s of the long pole and are gone from
+  it (`runs/ci_speed_r1.rst`). What is left is synthesis (about 340 s) and timing-driven global placement
+  (600 to 700 s), then the placement stage's repair (about 240 s); any change there changes the
+  database, so it waits for a release run.
 ## Running it
 
 You need the tools installed on the design machine: Verilator 5, Icarus Verilog 13, Yosys 0.69 with
@@ -162,7 +171,8 @@ takes the flow through global placement and scan stitching (failing on an uncons
 nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database,
 and checks the floorplan and scan targets on the legalized placement.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `ir`, `scan`, `global`, `stitch`, `place`, `cts`, `grt`,
+Other targets: `make synth`, `floorplan`, `pdn`, `ir`, `scan`, `global`, `stitch`, `place`,
+`place-report` (the placement's reports, which the tree stage waits for), `cts`, `grt`,
 `drt`, `rcx`, `eco`, `eco_route`, `final` and `gds` (each stage saves a database or extraction under
 `build/pcc/` and reruns only when the content of its inputs changes; `eco` repairs slew, capacitance,
 fanout, setup and hold on the routed and extracted block and `eco_route` routes only what it changed;
@@ -199,7 +209,7 @@ takes `--record` and `--release` only apart.
 | `tests/cases/` | frames and expected results written by `model/gen.py` and `tests/gen_cases.py` |
 | `tests/unit/` | a bench for each unit |
 | `tests/fourstate/` | the four-state reset run in Icarus |
-| `scripts/` | the floorplan and scan check, the scan shift simulation, the own figures, the layout picture |
+| `scripts/` | the floorplan and scan check, the scan shift simulation, the own figures, the layout picture, a per-command timer for stage scripts |
 | `flow/` | one script per stage from synthesis to GDS, and the constraints |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the specification (`plan.rst`), the interface, each unit's arithmetic, the floorplan, the integration guide, the review table |
