@@ -99,3 +99,4 @@ ci_r10,CI on a clean clone (1d93c36),,,,,,,,,"env -i with an empty HOME: .ci/run
 synth_order_r1,synth (scratch runs of flow/synth.tcl at 26b15b7),,,,,,,,217597,"12 Yosys sessions with RTLIL dumps: identical after synth, wire order differs right after splitnets (same wires; pass orders them by address); YOSYS_MAX_THREADS=1 and setarch -R each do not cure it; from the read-back RTLIL the steps repeat; sort after each splitnets gives byte-identical synth.v but 216777 cells; not in the flow"
 ci_speed_r1,profile of the CI pole stages (main build databases),,,,,,,,,"per-command times: pdn check_power_grid 155 s (report only), stitch clock lookups 234 s, floorplan check lookups 168 s -> 9 s, place reports about 60 s; changed scripts give byte-identical pdn.odb, stitch.odb, scan_chains.txt and reports (aa051a8, bfb982e, 8b8a132)"
 ci_r11,CI on a clean clone (8b8a132),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1376 s (23 min; two synthesis sessions beside its first minutes); synth 379 s, pdn 10 s, global 711 s, stitch 3 s, place 243 s; mutants 1166 s beside them; aim 20 min"
+eco_pass2_r1,second post-route repair and ECO route (release_r2 eco_route.odb),1.0395,38.1,0.0,8.1,,0,,,"scratch folder, scripts of runs/eco_pass2_r1.patch: repair on eco.spef found 1 slew net (2 buffers, scan-enable) and 1 hold endpoint (largest_tap[25]/SI +3.066 ps; 1 buffer, worst after +8.095); eco2_route: 5 nets routed, 64 changed, 0 violations in 3052 s, router peak 47.2 GB; flow hold +8.1 ps; no sign-off, final, GDS or 1.0 GHz stage run; not in the flow"

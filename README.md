@@ -132,8 +132,11 @@ Open:
   and has no parasitics for the nets it adds, so its hold repair can leave a split net's other loads
   short of its margin. In `release_r2` one scan link was left at +3.07 ps against the 8 ps margin (still
   met at sign-off, and the 1.0 GHz round, which reads the routed extraction, brought it to +8 ps). A second
-  repair pass on the extraction of the first pass's routed wires would close this; it is not in the
-  released flow (`runs/hold_scope_r1.rst`, follow-up).
+  repair pass on the extraction of the first pass's routed wires, tried on the released database in run
+  `eco_pass2_r1` (`runs/eco_pass2_r1.rst`), added one hold buffer on that link and two buffers on a
+  scan-enable net, routed them to 0 violations in 51 minutes, and gave hold +8.1 ps and setup +38.1 ps in
+  the flow's extraction; sign-off was not run on it. It changes the final database and so the 1.0 GHz
+  revision's start, so it waits for the next release run, with its patch (`runs/eco_pass2_r1.patch`).
 - The rebuild is not bit-identical to an earlier build of the same commit: synthesis pairs the buffers
   that `insbuf` puts on tie nets with different net names (about 400 changed lines of 1.26 million in
   `synth.v`, the cell statistics identical), and results differ slightly from the tree stage on
