@@ -58,7 +58,10 @@ Results
      - not applicable
 
 Not changed: synthesis (about 340 s; ``opt_expr`` and ``opt_clean`` take half) and global placement
-(600 to 700 s, timing-driven), whose results any change of script or thread count would change.
+(600 to 700 s, timing-driven), whose results a change of script would change. ``flow/global.tcl`` at 12
+threads on the release clone's ``scan.odb``, alone on the machine, wrote a ``global.odb`` byte-identical
+to the release build's at 8 threads, but took 774 s, longer than the 604 to 711 s at 8 threads in CI, so
+the pinned 8 threads stay.
 
 CI on a clean clone of commit 8b8a132 with an empty HOME (``ci_r11``) then passed in 1,376 s (23 minutes):
 synthesis 379 s and global placement 711 s, both slower than in ``ci_r10`` because two synthesis
