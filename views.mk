@@ -8,7 +8,7 @@ VIEW_DIR ?= $(VIEW_SOURCE)/views
 VIEW_ENV = VIEW_DB=$(VIEW_SOURCE)/final.odb VIEW_DIR=$(VIEW_DIR) REVISION=$(REVISION)
 VIEW_OPENROAD = openroad -threads $(VIEW_THREADS) -exit -no_init
 
-.PHONY: views views-check views-faults
+.PHONY: views views-check views-faults views-flat
 
 # Write every view, one session a step and a corner, then read each back
 # ASAP7 has one set of extraction rules, so the TT and FF SPEF files are copies of the one extraction.
@@ -47,3 +47,26 @@ views-check:
 # Break a copy of each view in turn and check that its read-back fails
 views-faults:
 	VIEW_DIR=$(VIEW_DIR) FAULT_DIR=$(VIEW_SOURCE)/view_faults VIEW_THREADS=$(VIEW_THREADS) bash scripts/views/faults.sh
+
+# Compare each corner's timing model with flat timing of the final database, port by port
+# Both time the data ports with the neutral budgets of scripts/views/slack_common.tcl. The model must
+# match flat timing without derates within the tolerance, since write_timing_model leaves the derates
+# out; the gap to flat timing with the block's derates is printed, not judged. One OpenROAD session a
+# corner, each about 10 GB and four minutes.
+VIEW_FLAT_TOLERANCE_PS ?= 2
+views-flat:
+	@mkdir -p $(VIEW_DIR)/slack
+	for corner in $(VIEW_CORNERS); do \
+	    $(VIEW_ENV) VIEW_CORNER=$$corner SLACK_DIR=$(VIEW_DIR)/slack $(VIEW_OPENROAD) scripts/views/flat_slack.tcl \
+	        > $(VIEW_DIR)/slack/flat_$$corner.log 2>&1 || { tail -n 20 $(VIEW_DIR)/slack/flat_$$corner.log; exit 1; }; \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner REVISION=$(REVISION) SLACK_DIR=$(VIEW_DIR)/slack \
+	        sta -no_splash -exit scripts/views/model_slack.tcl || exit 1; \
+	done
+	status=0; for corner in $(VIEW_CORNERS); do \
+	    echo "views-flat: $$corner model against flat timing without derates"; \
+	    python3 scripts/views/compare_slack.py $(VIEW_DIR)/slack/flat_$$corner.txt $(VIEW_DIR)/slack/model_$$corner.txt \
+	        $(VIEW_FLAT_TOLERANCE_PS) || status=1; \
+	    echo "views-flat: $$corner model against flat timing with the block's derates"; \
+	    python3 scripts/views/compare_slack.py $(VIEW_DIR)/slack/flat_derated_$$corner.txt \
+	        $(VIEW_DIR)/slack/model_$$corner.txt report || status=1; \
+	done; exit $$status

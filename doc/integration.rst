@@ -50,6 +50,22 @@ cell of the block's SDC, which the model would otherwise count into every input 
 take its place. Note that the models list VDD and VSS as plain inputs without arcs. Connect them as
 supplies, not as signals.
 
+Compared port by port with flat timing of the block (run ``views_flat_r1``, ``make views-flat``), the
+models have three limits that your top must allow for:
+
+- They carry no on-chip-variation derate. The input arcs equal the block's timing without its derates;
+  with the block's derates (5% on cells and nets, 10% on the SRAMs) the block's own slack is lower than
+  the model's by up to 74 ps of setup and 42 ps of hold at the inputs at SS (41 and 28 ps at FF).
+- Each output has one clock-to-output arc for both the late and the early arrival. It is 5 to 13 ps later
+  than the block's late arrival (pessimistic for setup) and up to 45 ps at SS, 25 ps at FF later than its
+  early arrival, which makes hold at your receiving registers look better than it is; with the block's
+  derates the gap reaches 90 ps at SS and 54 ps at FF.
+- Time the models with propagated clocks. With ideal clocks OpenSTA subtracts the models' clock-tree
+  arcs from the clock edges, which turned one input's hold at FF from -37.8 ps into +150.2 ps.
+
+For hold at the block's outputs and for derated timing, use the netlist with the extraction, which
+are delivered with the models, or add the gaps above as margin.
+
 Outline and pins
 ----------------
 
@@ -264,6 +280,8 @@ uncertainty already taken: +3.07 ps on the base, on the scan link from ``u_solve
 ``u_solver.largest_tap[25]``, and +8.1 ps on the 1.0 GHz revision.
 
 The views of both revisions (run ``release_r2``) are checked by reading each one back in the tool that
-consumes it. They have not been compared with flat timing of the block inside a chip. Flat timing can
-read hold inside a block a few picoseconds worse than the block alone, which the margins above do not
-cover.
+consumes it, and their timing models were compared with flat timing of the block alone (run
+``views_flat_r1``): the check fails, since the models leave out the derates and give each output one
+arrival for early and late (see Views). They have not been compared with flat timing of the
+block inside a chip. Flat timing can read hold inside a block a few picoseconds worse than the block
+alone, which the margins above do not cover.

@@ -100,3 +100,5 @@ synth_order_r1,synth (scratch runs of flow/synth.tcl at 26b15b7),,,,,,,,217597,"
 ci_speed_r1,profile of the CI pole stages (main build databases),,,,,,,,,"per-command times: pdn check_power_grid 155 s (report only), stitch clock lookups 234 s, floorplan check lookups 168 s -> 9 s, place reports about 60 s; changed scripts give byte-identical pdn.odb, stitch.odb, scan_chains.txt and reports (aa051a8, bfb982e, 8b8a132)"
 ci_r11,CI on a clean clone (8b8a132),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1376 s (23 min; two synthesis sessions beside its first minutes); synth 379 s, pdn 10 s, global 711 s, stitch 3 s, place 243 s; mutants 1166 s beside them; aim 20 min"
 eco_pass2_r1,second post-route repair and ECO route (release_r2 eco_route.odb),1.0395,38.1,0.0,8.1,,0,,,"scratch folder, scripts of runs/eco_pass2_r1.patch: repair on eco.spef found 1 slew net (2 buffers, scan-enable) and 1 hold endpoint (largest_tap[25]/SI +3.066 ps; 1 buffer, worst after +8.095); eco2_route: 5 nets routed, 64 changed, 0 violations in 3052 s, router peak 47.2 GB; flow hold +8.1 ps; no sign-off, final, GDS or 1.0 GHz stage run; not in the flow"
+ci_r12,CI on a clean clone (6747068),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1678 s (28 min) with two flat timing sessions beside it; synth 452 s, pdn 14 s, global 810 s, stitch 4 s, place 346 s; aim 20 min"
+views_flat_r1,timing models against flat timing (release_r2 final databases),,,,,,,,,"make views-flat for base and 1.0 GHz, SS TT FF, neutral port budgets: inputs equal flat timing without derates (0.0 ps), outputs -12.6 to -9.9 ps setup and +20.8 to +45.2 ps hold at SS (one arc for early and late); with the block's derates the models are up to 73.8 ps (inputs, setup) and 89.6 ps (outputs, hold) optimistic at SS; the check fails (174 output slacks a corner outside 2 ps); listed miss"

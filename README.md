@@ -148,11 +148,17 @@ Open:
 - Review row R20 stays open: the cross-gate paths of the regenerator's clone meet setup at 1.0 ns and
   hold at FF, but its registers arrive 25.6 ps after the main gate's at SS against a bound of 10 ps
   (`runs/regen_clone_r1.rst`, on `flow_r4`; the ECO changes no clock cell).
-- The views are checked by reading each one back; they have not been compared with flat timing of the
-  block inside a chip.
+- The views are checked by reading each one back. Their timing models, compared port by port with flat
+  timing of the block alone (`make views-flat`, run `views_flat_r1`, `runs/views_flat_r1.rst`), fail the
+  comparison, a listed miss: `write_timing_model` leaves the block's derates out (inputs equal flat
+  timing without derates to 0.01 ps, and are up to 74 ps optimistic at SS against it with them), and
+  gives each output one arrival for early and late, up to 45 ps optimistic for hold at SS (90 ps with
+  derates). `doc/integration.rst` gives the gaps and tells the chip to time output hold and derated paths
+  from the netlist and extraction. No comparison inside a chip was made.
 - CI passed on a clean clone with an empty HOME at commit 8b8a132 in 1,376 s (23 minutes, run `ci_r11`,
-  with two synthesis sessions of `synth_order_r1` beside its first minutes), against 1,855 s at 1d93c36
-  (`ci_r10`); the aim is 20 minutes. The grid check of the `pdn` stage, the clock lookups of stitching and
+  with two synthesis sessions of `synth_order_r1` beside its first minutes) and at 6747068 in 1,678 s
+  (28 minutes, run `ci_r12`, with two flat timing sessions beside it, synthesis 452 s and global
+  placement 810 s), against 1,855 s at 1d93c36 (`ci_r10`); the aim is 20 minutes. The grid check of the `pdn` stage, the clock lookups of stitching and
   of the floorplan check, and the placement reports took about 560 s of the long pole and are gone from
   it (`runs/ci_speed_r1.rst`). What is left is synthesis (about 340 s) and timing-driven global placement
   (600 to 700 s), then the placement stage's repair (about 240 s); any change there changes the
@@ -191,7 +197,8 @@ database into `build/pcc/views` and reads each one back (`REVISION=eco` for the 
 `make eco1g` runs one round of the 1.0 GHz ECO (`ECO_ROUND=N`) into `build/pcc_eco` in three sessions
 (repair and placement, routing alone, timing of the routed round), `make eco1g-placed` stops a round
 before routing, and `make eco1g-rounds` runs rounds 1 to `ECO_ROUNDS`, each again only when its inputs
-changed. `make views-faults` breaks a copy of each view and checks that its read-back fails.
+changed. `make views-faults` breaks a copy of each view and checks that its read-back fails. `make views-flat`
+compares each corner's timing model with flat timing of the final database, port by port.
 
 The stages run at pinned thread counts, those that built the signed-off databases: 8 threads, global
 route and extraction 12, detailed and ECO routing 14 (`THREADS`, `GRT_THREADS`, `RCX_THREADS`,
