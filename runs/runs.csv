@@ -102,3 +102,4 @@ ci_r11,CI on a clean clone (8b8a132),,,,,,,,,"env -i with an empty HOME: .ci/run
 eco_pass2_r1,second post-route repair and ECO route (release_r2 eco_route.odb),1.0395,38.1,0.0,8.1,,0,,,"scratch folder, scripts of runs/eco_pass2_r1.patch: repair on eco.spef found 1 slew net (2 buffers, scan-enable) and 1 hold endpoint (largest_tap[25]/SI +3.066 ps; 1 buffer, worst after +8.095); eco2_route: 5 nets routed, 64 changed, 0 violations in 3052 s, router peak 47.2 GB; flow hold +8.1 ps; no sign-off, final, GDS or 1.0 GHz stage run; not in the flow"
 ci_r12,CI on a clean clone (6747068),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1678 s (28 min) with two flat timing sessions beside it; synth 452 s, pdn 14 s, global 810 s, stitch 4 s, place 346 s; aim 20 min"
 views_flat_r1,timing models against flat timing (release_r2 final databases),,,,,,,,,"make views-flat for base and 1.0 GHz, SS TT FF, neutral port budgets: inputs equal flat timing without derates (0.0 ps), outputs -12.6 to -9.9 ps setup and +20.8 to +45.2 ps hold at SS (one arc for early and late); with the block's derates the models are up to 73.8 ps (inputs, setup) and 89.6 ps (outputs, hold) optimistic at SS; the check fails (174 output slacks a corner outside 2 ps); listed miss"
+ci_r13,CI on a clean clone (c269df3),,,,,,,,,"env -i with an empty HOME, alone: .ci/run passed in 1371 s (23 min); synth 377 s, pdn 9 s, global 647 s, stitch 3 s, place 306 s; mutants 1142 s beside them; aim 20 min not met"

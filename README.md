@@ -38,7 +38,8 @@ figures below are those of `release_r2` unless another run is named. Commits aft
 records and documents, and three scripts of the flow for CI's time (aa051a8, bfb982e, 8b8a132): on the
 same inputs their stage databases and reports are byte-identical to the earlier scripts'
 (`runs/ci_speed_r1.rst`), but the stamps of the stages from `pdn` on follow the script texts, so a
-build from f3d8630 reruns those stages at a later commit.
+build from f3d8630 reruns those stages at a later commit. They also add a comparison of the timing
+models with flat timing (`make views-flat`, c269df3), which reads the views and changes none.
 
 ## Targets and results
 
@@ -155,14 +156,15 @@ Open:
   gives each output one arrival for early and late, up to 45 ps optimistic for hold at SS (90 ps with
   derates). `doc/integration.rst` gives the gaps and tells the chip to time output hold and derated paths
   from the netlist and extraction. No comparison inside a chip was made.
-- CI passed on a clean clone with an empty HOME at commit 8b8a132 in 1,376 s (23 minutes, run `ci_r11`,
-  with two synthesis sessions of `synth_order_r1` beside its first minutes) and at 6747068 in 1,678 s
-  (28 minutes, run `ci_r12`, with two flat timing sessions beside it, synthesis 452 s and global
-  placement 810 s), against 1,855 s at 1d93c36 (`ci_r10`); the aim is 20 minutes. The grid check of the `pdn` stage, the clock lookups of stitching and
-  of the floorplan check, and the placement reports took about 560 s of the long pole and are gone from
+- CI passed on a clean clone with an empty HOME at commit c269df3 in 1,371 s (23 minutes, alone, run
+  `ci_r13`: synthesis 377 s, global placement 647 s, placement 306 s, the mutants 1,142 s beside them),
+  against 1,855 s at 1d93c36 (`ci_r10`); the aim of 20 minutes is not met. Runs `ci_r11` (8b8a132,
+  1,376 s) and `ci_r12` (6747068, 1,678 s) had other sessions beside them. The grid check of the `pdn` stage, the clock lookups of stitching and
+  of the floorplan check, and the placement reports took about 590 s of the long pole and are gone from
   it (`runs/ci_speed_r1.rst`). What is left is synthesis (about 340 s) and timing-driven global placement
   (600 to 700 s), then the placement stage's repair (about 240 s); any change there changes the
   database, so it waits for a release run.
+
 ## Running it
 
 You need the tools installed on the design machine: Verilator 5, Icarus Verilog 13, Yosys 0.69 with
