@@ -31,7 +31,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn ir scan global stitch place place-report cts grt drt rcx eco eco_route final gds floorplan-check flow-ci clean
+.PHONY: synth floorplan pdn ir scan global stitch legal place place-report cts grt drt rcx eco eco_route final gds floorplan-check flow-ci clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/config.tcl,RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl,$(BUILD_DIR)/synth.v)
@@ -54,6 +54,10 @@ global: scan
 
 stitch: global
 	$(call stage,stitch,$(BUILD_DIR)/global.stamp flow/stitch.tcl flow/scan_procs.tcl $(SETTINGS),$(OPENROAD) flow/stitch.tcl,$(BUILD_DIR)/stitch.odb)
+
+# Legalize the stitched placement for CI's placement gate; the flow goes on from stitch to place
+legal: stitch
+	$(call stage,legal,$(BUILD_DIR)/stitch.stamp flow/legal.tcl $(SETTINGS),$(OPENROAD) flow/legal.tcl,$(BUILD_DIR)/legal.odb)
 
 place: stitch
 	$(call stage,place,$(BUILD_DIR)/stitch.stamp flow/place.tcl $(SETTINGS),$(OPENROAD) flow/place.tcl,$(BUILD_DIR)/place.odb)

@@ -63,9 +63,9 @@ ci:
 	    model cases-check fourstate bench-ci flow-ci early-ci floorplan-ci
 	@echo "ci: passed"
 
-# Hold the legalized placement to the floorplan and scan targets, projecting the tree's growth
-floorplan-ci: place
-	CHECK_DB=$(BUILD_DIR)/place.odb CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl
+# Hold the legalized global placement to the floorplan and scan targets, projecting the growth to routing
+floorplan-ci: legal
+	CHECK_DB=$(BUILD_DIR)/legal.odb CHECK_STAGE=stitched $(OPENROAD) scripts/check_floorplan.tcl
 
 # Draw the placed design, registers coloured by unit
 picture: place

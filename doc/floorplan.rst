@@ -289,9 +289,9 @@ the macro powers are the requirements' estimates and the cells draw nothing yet.
 Checks
 ------
 
-``make floorplan-ci`` runs ``scripts/check_floorplan.tcl`` on the legalized placement, and ``make
-floorplan-check`` runs it on the final database, where the utilization is measured as it stands. It fails
-when
+``make floorplan-ci`` runs ``scripts/check_floorplan.tcl`` on the stitched global placement, legalized
+without repair (``make legal``), and ``make floorplan-check`` runs it on the final database, where the
+utilization is measured as it stands. It fails when
 
 * the die or the core differs from the outline above by 1 nm or more,
 * the projected utilization is more than 1 point from 52 %,
@@ -306,11 +306,11 @@ The order check walks each edge from its south or west end. Every pin must be th
 port, bit 0 of the next port of the same interface, or bit 0 of the first port of the next interface, and
 the last pin must belong to the edge's last interface.
 
-The placement has its scan flops but no clock tree yet, so the check projects the utilization by the
-growth that the tree, its repair and the hold fixes still add. On the last routed block the cells grew
-from 31,827.2 um2 at the legalized placement to 33,226.0 um2 after routing, a factor of 1.044, so the check
-adds 4.4 % of the placed cell area. The tolerance is 1 point (1,103 um2 on this core). It allows the
-projected growth of 1,399 um2 to be off by about 80 %, and it still rejects the routed base block's
-outline at 49.6 %. Because die and core are held to the nm, the utilization check guards against a change
+The stitched placement has its scan flops but neither the placement's repair nor a clock tree, so the
+check projects the utilization by the growth that the repair, the tree and the hold fixes still add. In
+the released base (run ``release_r2``) the cells grew from 31,814.8 um2 in the stitched placement to
+33,433.6 um2 after routing, a factor of 1.051, so the check adds 5.1 % of the stitched cell area. The
+tolerance is 1 point (1,103 um2 on this core). It allows the projected growth of 1,619 um2 to be off by
+about 70 %, and it still rejects the routed base block's outline at 49.6 %. Because die and core are held to the nm, the utilization check guards against a change
 of the cell area of the frozen netlist, for example from other synthesis or repair settings. The former
 tolerance of 3 points passed both outlines.

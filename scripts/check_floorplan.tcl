@@ -52,15 +52,17 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set util [expr {$used / $core_area}]
 
-# Before the clock tree, project the cells by the growth that the tree and repair still add
-# The growth is that of the last routed block over its legalized placement (33,226 over 31,827 um2).
+# Before repair and the clock tree, project the cells by the growth that they still add
+# The growth is that of the released block's routed cells over its stitched placement (33,434 over 31,815 um2).
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
-set tree_growth 1.044
-if {$stage eq "placed"} {
-    set projected [expr {($used + $cells * ($tree_growth - 1.0)) / $core_area}]
+set route_growth 1.051
+if {$stage eq "stitched"} {
+    set projected [expr {($used + $cells * ($route_growth - 1.0)) / $core_area}]
     result [expr {abs($projected - $target_util) <= $util_tolerance}] \
-        [format "utilization %.3f placed, %.3f projected with growth %.3f, within %.2f of %.2f" \
-             $util $projected $tree_growth $util_tolerance $target_util]
+        [format "utilization %.3f stitched, %.3f projected with growth %.3f, within %.2f of %.2f" \
+             $util $projected $route_growth $util_tolerance $target_util]
+} elseif {$stage ne "final"} {
+    result 0 "check stage $stage is stitched or final"
 } else {
     result [expr {abs($util - $target_util) <= $util_tolerance}] \
         [format "utilization %.3f within %.2f of %.2f" $util $util_tolerance $target_util]

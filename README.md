@@ -180,9 +180,10 @@ It runs the model self-tests, checks that `tests/cases/` is what `model/gen.py` 
 four-state reset check, runs `signoff run signoff/pcc.toml --only lock,design,bench,coverage,mutants`,
 takes the flow through global placement and scan stitching (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), runs `signoff run --early` on the placed database,
-and checks the floorplan and scan targets on the legalized placement.
+and checks the floorplan and scan targets on the stitched placement, legalized without repair.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `ir`, `scan`, `global`, `stitch`, `place`,
+Other targets: `make synth`, `floorplan`, `pdn`, `ir`, `scan`, `global`, `stitch`, `legal` (the stitched placement
+legalized without repair, which CI's placement gate reads), `place`,
 `place-report` (the placement's reports, which the tree stage waits for), `cts`, `grt`,
 `drt`, `rcx`, `eco`, `eco_route`, `final` and `gds` (each stage saves a database or extraction under
 `build/pcc/` and reruns only when the content of its inputs changes; `eco` repairs slew, capacitance,
