@@ -51,12 +51,12 @@ early-ci: stitch
 	signoff run signoff/pcc.toml --early $(BUILD_DIR)/stitch.odb -j $(THREADS) --out build/signoff/ci_early
 
 # Run the CI checks side by side
-# The bench, coverage and mutants (about 19 minutes, most of it the mutants) run beside the flow to
-# placement, and once the scan chains are stitched the placement gate, the stitched database's gate and
-# the early sign-off run share that database. Output is kept per target.
+# The bench, coverage and mutants (about 19 minutes at four jobs, most of it the mutants) run beside the
+# flow to global placement, and once the scan chains are stitched the placement gate, the stitched
+# database's gate and the early sign-off run share that database. Output is kept per target.
 CI_JOBS ?= 5
 CI_THREADS ?= 8
-CI_SIGNOFF_JOBS ?= 4
+CI_SIGNOFF_JOBS ?= 6
 ci:
 	@mkdir -p $(BUILD_DIR)
 	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(CI_THREADS) SIGNOFF_CI_JOBS=$(CI_SIGNOFF_JOBS) \
