@@ -53,10 +53,12 @@ early-ci: stitch
 # Run the CI checks side by side
 # The bench, coverage and mutants (about 19 minutes at four jobs, most of it the mutants) run beside the
 # flow to global placement, and once the scan chains are stitched the placement gate, the stitched
-# database's gate and the early sign-off run share that database. Output is kept per target.
+# database's gate and the early sign-off run share that database. Output is kept per target. At six jobs
+# the mutants ended in 15 minutes but slowed synthesis and global placement by about 170 s (run ci_r14),
+# so four stay.
 CI_JOBS ?= 5
 CI_THREADS ?= 8
-CI_SIGNOFF_JOBS ?= 6
+CI_SIGNOFF_JOBS ?= 4
 ci:
 	@mkdir -p $(BUILD_DIR)
 	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(CI_THREADS) SIGNOFF_CI_JOBS=$(CI_SIGNOFF_JOBS) \
