@@ -103,3 +103,6 @@ eco_pass2_r1,second post-route repair and ECO route (release_r2 eco_route.odb),1
 ci_r12,CI on a clean clone (6747068),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1678 s (28 min) with two flat timing sessions beside it; synth 452 s, pdn 14 s, global 810 s, stitch 4 s, place 346 s; aim 20 min"
 views_flat_r1,timing models against flat timing (release_r2 final databases),,,,,,,,,"make views-flat for base and 1.0 GHz, SS TT FF, neutral port budgets: inputs equal flat timing without derates (0.0 ps), outputs -12.6 to -9.9 ps setup and +20.8 to +45.2 ps hold at SS (one arc for early and late); with the block's derates the models are up to 73.8 ps (inputs, setup) and 89.6 ps (outputs, hold) optimistic at SS; the check fails (174 output slacks a corner outside 2 ps); listed miss"
 ci_r13,CI on a clean clone (c269df3),,,,,,,,,"env -i with an empty HOME, alone: .ci/run passed in 1371 s (23 min); synth 377 s, pdn 9 s, global 647 s, stitch 3 s, place 306 s; mutants 1142 s beside them; aim 20 min not met"
+ci_r14,CI on a clean clone (9ee971b),,,,,,,,,"env -i with an empty HOME, beside another job's two timing sessions: .ci/run passed in 1366 s; placement gate on the legalized stitched database (legal 7 s, no place stage); six sign-off jobs: mutants 911 s; synth 418 s, global 773 s; aim 20 min not met"
+ci_r15,CI on a clean clone (483197f),,,,,,,,,"env -i with an empty HOME, beside another job's two timing sessions: .ci/run passed in 1341 s; four sign-off jobs: mutants 1185 s; synth 414 s, global 750 s, legal 6 s, early sign-off 132 s; aim 20 min not met"
+ci_speed_r2,CI placement gate on the stitched placement,,,,,,,31815,,"floorplan check on release_r2 stitch.odb legalized without repair: 30 checks pass, utilization 0.507, 0.522 projected with growth 1.051; global placement at 4 threads 625 s byte-identical to 8; synthesis profile synth 257 s abc 78 s opt 55 s"

@@ -39,7 +39,9 @@ records and documents, and three scripts of the flow for CI's time (aa051a8, bfb
 same inputs their stage databases and reports are byte-identical to the earlier scripts'
 (`runs/ci_speed_r1.rst`), but the stamps of the stages from `pdn` on follow the script texts, so a
 build from f3d8630 reruns those stages at a later commit. They also add a comparison of the timing
-models with flat timing (`make views-flat`, c269df3), which reads the views and changes none.
+models with flat timing (`make views-flat`, c269df3), which reads the views and changes none, and a
+stage `legal` for CI's placement gate (8c73c5a), which writes a database of its own from `stitch.odb`
+and changes none of the flow's.
 
 ## Targets and results
 
@@ -156,14 +158,16 @@ Open:
   gives each output one arrival for early and late, up to 45 ps optimistic for hold at SS (90 ps with
   derates). `doc/integration.rst` gives the gaps and tells the chip to time output hold and derated paths
   from the netlist and extraction. No comparison inside a chip was made.
-- CI passed on a clean clone with an empty HOME at commit c269df3 in 1,371 s (23 minutes, alone, run
-  `ci_r13`: synthesis 377 s, global placement 647 s, placement 306 s, the mutants 1,142 s beside them),
-  against 1,855 s at 1d93c36 (`ci_r10`); the aim of 20 minutes is not met. Runs `ci_r11` (8b8a132,
-  1,376 s) and `ci_r12` (6747068, 1,678 s) had other sessions beside them. The grid check of the `pdn` stage, the clock lookups of stitching and
-  of the floorplan check, and the placement reports took about 590 s of the long pole and are gone from
-  it (`runs/ci_speed_r1.rst`). What is left is synthesis (about 340 s) and timing-driven global placement
-  (600 to 700 s), then the placement stage's repair (about 240 s); any change there changes the
-  database, so it waits for a release run.
+- CI passed on a clean clone with an empty HOME at commit 483197f in 1,341 s (22 minutes, run `ci_r15`),
+  beside two timing sessions of another job; alone at c269df3 it took 1,371 s (`ci_r13`), against 1,855 s
+  at 1d93c36 (`ci_r10`). The aim of 20 minutes is not met. The placement gate now reads the stitched
+  placement legalized without repair (stage `legal`, about 6 s), so the placement stage's repair (about
+  300 s) left the pole (`runs/ci_speed_r2.rst`); before that the grid check of the `pdn` stage, the clock
+  lookups of stitching and of the floorplan check, and the placement reports had left it
+  (`runs/ci_speed_r1.rst`). What is left is synthesis (377 to 418 s), timing-driven global placement (647
+  to 773 s, about two cores busy whatever the thread count) and the early sign-off run (130 to 190 s).
+  Alone this comes to about 1,230 s, an estimate, since no run alone followed the change. Any change to
+  synthesis or global placement changes the database, so it waits for a release run.
 
 ## Running it
 
