@@ -74,6 +74,70 @@ proc compare_ports {found} {
     note "[dict size $found] ports against [dict size $expected] in the database"
 }
 
+# Check the cell pcc of a timing model library and return its arcs as a list of from, to and role
+# write_timing_model gives the supply pins as plain inputs with no arc, so they are listed and left out.
+proc check_model_cell {library} {
+    global facts
+    set cell [get_lib_cells -quiet $library/pcc]
+    if {[llength $cell] != 1} {
+        stop "library $library has no cell pcc"
+    }
+    set cell [lindex $cell 0]
+
+    # Compare its pins, bus bits one by one, with the database's ports
+    expected_ports
+    set supplies [dict get $facts supplies]
+    set found [dict create]
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+        set port [$ports next]
+        set bits [list $port]
+        if {[$port is_bus]} {
+            set bits {}
+            set members [$port member_iterator]
+            while {[$members has_next]} {
+                lappend bits [$members next]
+            }
+        }
+        foreach bit $bits {
+            if {[$bit is_pwr_gnd]} continue
+            if {[$bit name] in $supplies} {
+                note "$library: supply pin [$bit name] written as [get_property $bit direction]"
+                continue
+            }
+            dict set found [$bit name] [get_property $bit direction]
+        }
+    }
+    compare_ports $found
+
+    # Check that both clocks time the ports
+    set roles [dict create]
+    set clocked {clk 0 pclk 0}
+    set arcs {}
+    foreach arc_set [$cell timing_arc_sets] {
+        dict incr roles [$arc_set role]
+        set from [$arc_set from]
+        set from_name [expr {$from eq "NULL" ? "-" : [$from name]}]
+        lappend arcs [list $from_name [[$arc_set to] name] [$arc_set role]]
+        if {[dict exists $clocked $from_name]} {
+            dict incr clocked $from_name
+        }
+    }
+    note "$library arcs: [join [lmap {role count} $roles {list $role $count}] {, }]"
+    foreach role {setup hold} {
+        if {![dict exists $roles $role]} {
+            problem "$library: no $role arc"
+        }
+    }
+    dict for {clock count} $clocked {
+        note "$library: $count arcs from $clock"
+        if {$count == 0} {
+            problem "$library: no arc from $clock"
+        }
+    }
+    return $arcs
+}
+
 # End with the verdict
 proc finish {} {
     global problems

@@ -44,6 +44,20 @@ prepare pcc_TT.lib
 sed -i '0,/pin("pclk")/s//pin("pclk_gone")/' "$work/pcc_TT.lib"
 expect_failure "Liberty clock pin renamed" pcc_TT.lib env VIEW_CORNER=TT sta -no_splash -exit scripts/views/check_lib.tcl
 
+prepare pcc_TT_late.lib
+sed -i '0,/pin("res_valid")/s//pin("res_valid_gone")/' "$work/pcc_TT_late.lib"
+expect_failure "late model output pin renamed" pcc_TT_late.lib env VIEW_CORNER=TT sta -no_splash -exit scripts/views/check_pair.tcl
+
+# Push one output's early arrivals far beyond the late ones
+prepare pcc_TT_early.lib
+awk '/cell_rise\(template/ && !done {armed = 1} armed && /values\(/ {gsub(/[0-9]+\.[0-9]+/, "9&"); armed = 0; done = 1} {print}' \
+    "$views/pcc_TT_early.lib" > "$work/pcc_TT_early.lib"
+expect_failure "early model arrival after the late one" pcc_TT_early.lib env VIEW_CORNER=TT sta -no_splash -exit scripts/views/check_pair.tcl
+
+prepare pcc_TT_early.lib
+sed 's/^library (pcc_TT_late)/library (pcc_TT_early)/' "$views/pcc_TT_late.lib" > "$work/pcc_TT_early.lib"
+expect_failure "early model a copy of the late one" pcc_TT_early.lib env VIEW_CORNER=TT sta -no_splash -exit scripts/views/check_pair.tcl
+
 prepare pcc.v
 sed -i '0,/^ *TAPCELL_ASAP7_75t_L .*();$/{//d}' "$work/pcc.v"
 expect_failure "netlist tap cell removed" pcc.v env VIEW_MODE=func sta -no_splash -exit scripts/views/check_netlist.tcl
