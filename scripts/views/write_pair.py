@@ -42,13 +42,18 @@ def number_text(value):
 
 
 def parse_template(lines):
-    """Return, for each values line that the pair replaces, its line index and the key of its values."""
+    """Return, for each values line that the pair replaces, its line index and the key of its values.
+
+    A clock-to-output slot also holds the line of its load axis and the output pin's capacitance.
+    """
     slots = {}
-    pin = related = timing_type = table = None
-    index = None
+    pin = related = timing_type = table = capacitance = None
+    index = index_line = None
     for number, line in enumerate(lines):
         if match := re.match(r'\s*pin\("([^"]+)"\)', line):
-            pin, related, timing_type, table = match.group(1), None, None, None
+            pin, related, timing_type, table, capacitance = match.group(1), None, None, None, None
+        elif (match := re.match(r"\s*capacitance\s*:\s*([-0-9.]+)", line)) and pin and capacitance is None:
+            capacitance = float(match.group(1))
         elif re.match(r"\s*timing\(\)", line):
             related, timing_type, table = None, None, None
         elif match := re.match(r'\s*related_pin\s*:\s*"([^"]+)"', line):
@@ -58,17 +63,19 @@ def parse_template(lines):
         elif match := re.match(r"\s*(\w+)\((\w+)\)\s*\{", line):
             table, index = match.group(1), None
         elif match := re.match(r'\s*index_1\("([^"]+)"\)', line):
-            index = [number_text(value) for value in match.group(1).split(",")]
+            index, index_line = [number_text(value) for value in match.group(1).split(",")], number
         elif re.match(r"\s*values\(", line) and table in TABLES:
             transition = TABLES[table]
             if timing_type == "rising_edge":
                 if index is None:
                     fail(f"pin {pin}: clock-to-output table without a load axis")
-                slots[number] = ("output", pin, related, transition, index)
+                if capacitance is None:
+                    fail(f"pin {pin}: output without a capacitance")
+                slots[number] = ("output", pin, related, transition, index, index_line, capacitance)
             elif timing_type in ("setup_rising", "hold_rising"):
-                slots[number] = (CHECKS[timing_type], pin, related, transition, ["-"])
+                slots[number] = (CHECKS[timing_type], pin, related, transition, ["-"], None, None)
             elif timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
-                slots[number] = (CHECKS[timing_type], pin, pin, transition, ["-"])
+                slots[number] = (CHECKS[timing_type], pin, pin, transition, ["-"], None, None)
             else:
                 fail(f"pin {pin}: arc type {timing_type} is not handled, so it would stay without derates")
     return slots
@@ -88,7 +95,7 @@ def lookup(values, key, missing):
 def check_nominal(lines, slots, nominal):
     """The tool's check and clock tree values must equal flat timing without derates."""
     missing, faults, largest, above = [], [], 0.0, []
-    for number, (kind, pin, clock, transition, loads) in slots.items():
+    for number, (kind, pin, clock, transition, loads, _, _) in slots.items():
         if kind == "output":
             for load, written in zip(loads, template_values(lines[number])):
                 measured = nominal.get(("late", pin, clock, transition, load))
@@ -116,7 +123,7 @@ def check_nominal(lines, slots, nominal):
 def pair_values(lines, slots, derated):
     """Return the late and early values of every replaced line, and the keys used."""
     late, early, used, missing = {}, {}, set(), []
-    for number, (kind, pin, clock, transition, loads) in slots.items():
+    for number, (kind, pin, clock, transition, loads, _, _) in slots.items():
         if kind == "output":
             keys = {side: [(side, pin, clock, transition, load) for load in loads] for side in ("late", "early")}
             late[number] = [lookup(derated, key, missing) for key in keys["late"]]
@@ -141,7 +148,7 @@ def pair_values(lines, slots, derated):
 
 def summarize(lines, slots, late, early):
     ranges = {}
-    for number, (kind, pin, clock, transition, loads) in slots.items():
+    for number, (kind, pin, clock, transition, loads, _, _) in slots.items():
         written = template_values(lines[number])
         sides = (("late", late), ("early", early)) if kind == "output" else ((kind, late),)
         for side, values in sides:
@@ -150,12 +157,24 @@ def summarize(lines, slots, late, early):
                 ranges[side] = (min(low, new - old), max(high, new - old))
     for side, (low, high) in sorted(ranges.items()):
         print(f"write_pair: {side} values move by {low:+.1f} to {high:+.1f} ps against the tool's model")
+    capacitances = [slot[6] for slot in slots.values() if slot[0] == "output"]
+    print(f"write_pair: clock-to-output axes shifted by the output pins' {min(capacitances):.4f} "
+          f"to {max(capacitances):.4f} fF")
 
 
 def write_model(lines, slots, values, path, library, comment):
+    # Shift each clock-to-output axis by the output pin's own capacitance
+    # The values are measured at loads on the flat block's port, while a timer indexes the table by the
+    # whole net's capacitance, which includes the model pin's own.
+    axes = {}
+    for kind, pin, clock, transition, loads, index_line, capacitance in slots.values():
+        if kind == "output":
+            axes[index_line] = ",".join(number_text(float(load) + capacitance) for load in loads)
     out = []
     for number, line in enumerate(lines):
-        if number in values:
+        if number in axes:
+            line = re.sub(r'index_1\("[^"]+"\)', f'index_1("{axes[number]}")', line)
+        elif number in values:
             text = ",".join(number_text(value) for value in values[number])
             line = re.sub(r'values\("[^"]+"\)', f'values("{text}")', line)
         elif re.match(r"library\s*\(", line):
