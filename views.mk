@@ -36,7 +36,7 @@ views:
 	@echo "views: written to $(VIEW_DIR)"
 
 # Write each corner's early and late model with the block's derates, from the tool's model and flat timing
-# One OpenROAD session a corner, each about 10 GB.
+# One OpenROAD session a corner, each about 5 GB and eight minutes.
 views-pair:
 	@mkdir -p $(VIEW_DIR)/pair
 	for corner in $(VIEW_CORNERS); do \
@@ -68,7 +68,7 @@ views-faults:
 # tolerance, since write_timing_model leaves the derates out; the gap to flat timing with the block's
 # derates is printed, not judged. The pair, read as a top reads it, must match flat timing with the
 # derates at other budgets and at loads between the points where it was measured. One OpenROAD session a
-# corner, each about 10 GB and five minutes.
+# corner, each about 5 GB and seven minutes.
 VIEW_FLAT_TOLERANCE_PS ?= 2
 VIEW_PAIR_LOADS = 2 4 8 16 32 64
 VIEW_SLACK_ENV = VIEW_DIR=$(VIEW_DIR) REVISION=$(REVISION) SLACK_DIR=$(VIEW_DIR)/slack PAIR_LOADS="$(VIEW_PAIR_LOADS)"

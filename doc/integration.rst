@@ -16,7 +16,8 @@ Views
 ``make views`` writes the views of the base revision's final database into ``build/pcc/views``, and
 ``make views REVISION=eco`` those of the ECO revision's final database (its last round, filled) into
 ``build/pcc_eco/views``. They are build outputs and are not kept in the repository. Run ``release_r2``
-built and read back both on the released databases, as run ``views_r2`` had on the earlier ones.
+built and read back both on the released databases, as run ``views_r2`` had on the earlier ones, and run
+``views_derate_r1`` added the derated timing models to them.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +31,14 @@ built and read back both on the released databases, as run ``views_r2`` had on t
    * - ``pcc.lef``
      - abstract: size, pins with their layers and shapes, every occupied layer obstructed
      - OpenROAD, over the kit's technology LEF
+   * - ``pcc_SS_late.lib``, ``pcc_TT_late.lib``, ``pcc_FF_late.lib``
+     - timing model with the block's derates for setup (max) analysis, one corner a file
+     - OpenSTA, as a pair with the early model
+   * - ``pcc_SS_early.lib``, ``pcc_TT_early.lib``, ``pcc_FF_early.lib``
+     - timing model with the block's derates for hold (min) analysis, one corner a file
+     - OpenSTA, as a pair with the late model
    * - ``pcc_SS.lib``, ``pcc_TT.lib``, ``pcc_FF.lib``
-     - timing model, one corner a file
+     - timing model as ``write_timing_model`` writes it, without derates
      - OpenSTA
    * - ``pcc.v``
      - gate-level netlist without fill
@@ -48,23 +55,114 @@ final database for the views. Each timing model is written in a session of its o
 corners loaded the fast model took the slow clock-to-output. The models are written without the driving
 cell of the block's SDC, which the model would otherwise count into every input arc, so your own drivers
 take its place. Note that the models list VDD and VSS as plain inputs without arcs. Connect them as
-supplies, not as signals.
+supplies, not as signals. All models are of the functional mode.
 
-Compared port by port with flat timing of the block (run ``views_flat_r1``, ``make views-flat``), the
-models have three limits that your top must allow for:
+Timing models
+~~~~~~~~~~~~~
 
-- They carry no on-chip-variation derate. The input arcs equal the block's timing without its derates;
-  with the block's derates (5% on cells and nets, 10% on the SRAMs) the block's own slack is lower than
-  the model's by up to 74 ps of setup and 42 ps of hold at the inputs at SS (41 and 28 ps at FF).
-- Each output has one clock-to-output arc for both the late and the early arrival. It is 5 to 13 ps later
-  than the block's late arrival (pessimistic for setup) and up to 45 ps at SS, 25 ps at FF later than its
-  early arrival, which makes hold at your receiving registers look better than it is; with the block's
-  derates the gap reaches 90 ps at SS and 54 ps at FF.
-- Time the models with propagated clocks. With ideal clocks OpenSTA subtracts the models' clock-tree
-  arcs from the clock edges, which turned one input's hold at FF from -37.8 ps into +150.2 ps.
+Use the derated pair of each corner for timing at your top. ``make views`` writes it after the tool's
+model, which serves as its template, so the pins, arcs and tables are the same. Every value is then
+replaced by one measured on the flat final database with the block's derates (5% on cells and nets, 10%
+on the SRAMs), timed as the tool's model was written and with every data port budgeted at 0 ps against
+its own clock at the clock pin. ``make views-pair`` writes the pair alone into an existing folder of views,
+in one OpenROAD session of about eight minutes a corner.
 
-For hold at the block's outputs and for derated timing, use the netlist with the extraction, which
-are delivered with the models, or add the gaps above as margin.
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Late model
+     - Early model
+   * - setup of the inputs, and of ``rst_n`` and ``presetn`` to both clocks
+     - late data against the early clock
+     - the same
+   * - hold of the inputs
+     - early data against the late clock
+     - the same
+   * - clock to output, at seven loads from 1.44 to 92.16 fF
+     - late arrival
+     - early arrival
+   * - ``min_clock_tree_path``, ``max_clock_tree_path``
+     - early minimum and late maximum latency
+     - the same
+   * - output transition
+     - as written by ``write_timing_model``
+     - the same
+
+The checks and the clock-tree arcs are the same in both files, so it does not matter which file your
+timer takes them from. The clock-to-output tables are measured at every load of their axis rather than
+fitted to the tool's tables, because flat timing does not follow their shape: a straight-line fit through
+5.76 and 46.08 fF left up to 9.7 ps at SS at the other loads, and a constant shift found at 5.76 fF up to
+11.0 ps. Each axis is shifted by the output pin's own capacitance (0.16 to 0.55 fF), because the timer
+looks the table up at the whole net's capacitance, pin included.
+
+Read the late model for max and the early model for min, and hold the block's instance at a derate of
+1.0. The pair already carries the block's derates, and OpenSTA applies a derate of your top to the
+model's arcs as to any cell's, so it would count them twice. In OpenSTA, with ``u_pcc`` standing for your
+instance:
+
+::
+
+    read_liberty -corner SS -max pcc_SS_late.lib
+    read_liberty -corner SS -min pcc_SS_early.lib
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_pcc]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_pcc]
+    set_timing_derate -early -cell_check 1.0 [get_cells u_pcc]
+    set_timing_derate -late -cell_check 1.0 [get_cells u_pcc]
+    set_propagated_clock [all_clocks]
+
+With one corner, leave ``-corner`` out. The same commands serve in OpenROAD.
+
+OpenSTA accepts the instance derate, and it has exactly that effect. With 5% on cells, nets and checks
+over the top and 1.0 on the instance, every slack of the pair equals its slack without any derate.
+Without the instance derate the slacks moved by -52 to +23 ps at SS. Every input hold slack grew, so
+the second derate is optimistic there.
+
+Time the models with propagated clocks. With ideal clocks OpenSTA subtracts the clock-tree arcs from the
+clock edges, which turned one input's hold at FF from -37.8 ps into +150.2 ps (run ``views_flat_r1``).
+With propagated clocks the clock-tree arcs do not enter setup or hold at all. They give your clock tree
+the block's insertion delay, early and late.
+
+``make views-flat`` compares the pair with flat timing of the block with its derates, port by port and at
+conditions other than those it was measured at: 150 ps late and 25 ps early at the inputs, 100 ps late
+and -15 ps early at the outputs, and output loads of 2 to 64 fF, between the points of the axis. The
+largest differences, pair slack less flat slack, are the same on both revisions within 0.05 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Inputs, setup and hold
+     - Outputs at 4 fF, setup / hold
+     - Outputs at 2, 8, 16, 32 and 64 fF
+   * - SS
+     - 0.01 ps
+     - -1.70 / +1.50 ps
+     - 0.01 ps
+   * - TT
+     - 0.01 ps
+     - -1.07 / +0.95 ps
+     - 0.01 ps
+   * - FF
+     - 0.01 ps
+     - -0.71 / +0.65 ps
+     - 0.01 ps
+
+The differences at 4 fF come from the interpolation between 2.88 and 5.76 fF, where the flat arrival of
+several outputs stays level at the lowest loads and then rises. The pair is pessimistic there for setup
+and optimistic for hold, by up to 1.5 ps at SS, which a hold margin of 2 ps at your receiving registers
+covers.
+
+The pair was measured with ideal transitions at the block's data and clock pins, as the tool's model
+was written, so the slew of your drivers does not enter its arcs. Loads outside 1.44 to 92.16 fF are
+extrapolated. The output transitions are the tool's, which were not compared. The block was compared
+alone, not inside a chip.
+
+The tool's models, ``pcc_SS.lib`` and the others, are kept as written. Compared with flat timing (run
+``views_flat_r1``), they carry no derate, which makes them up to 74 ps optimistic for setup at the inputs
+at SS, and give each output one arrival for early and late, which makes hold at your receiving registers
+up to 45 ps better than it is at SS, 90 ps with the block's derates. Use them only where your flow
+cannot read the pair, with those gaps as margin.
 
 Outline and pins
 ----------------
@@ -280,8 +378,9 @@ uncertainty already taken: +3.07 ps on the base, on the scan link from ``u_solve
 ``u_solver.largest_tap[25]``, and +8.1 ps on the 1.0 GHz revision.
 
 The views of both revisions (run ``release_r2``) are checked by reading each one back in the tool that
-consumes it, and their timing models were compared with flat timing of the block alone (run
-``views_flat_r1``): the check fails, since the models leave out the derates and give each output one
-arrival for early and late (see Views). They have not been compared with flat timing of the
-block inside a chip. Flat timing can read hold inside a block a few picoseconds worse than the block
-alone, which the margins above do not cover.
+consumes it. The derated timing models (run ``views_derate_r1``) match flat timing of the block alone
+with its derates within 2 ps at other budgets and loads than they were measured at. The tool's own models
+fail their comparison with flat timing at the outputs, whose single arc serves early and late (run
+``views_flat_r1``), so ``make views-flat`` still fails as a listed miss. No model has been compared with
+flat timing of the block inside a chip. Flat timing can read hold inside a block a few picoseconds worse
+than the block alone, which the margins above do not cover.

@@ -103,3 +103,4 @@ eco_pass2_r1,second post-route repair and ECO route (release_r2 eco_route.odb),1
 ci_r12,CI on a clean clone (6747068),,,,,,,,,"env -i with an empty HOME: .ci/run passed in 1678 s (28 min) with two flat timing sessions beside it; synth 452 s, pdn 14 s, global 810 s, stitch 4 s, place 346 s; aim 20 min"
 views_flat_r1,timing models against flat timing (release_r2 final databases),,,,,,,,,"make views-flat for base and 1.0 GHz, SS TT FF, neutral port budgets: inputs equal flat timing without derates (0.0 ps), outputs -12.6 to -9.9 ps setup and +20.8 to +45.2 ps hold at SS (one arc for early and late); with the block's derates the models are up to 73.8 ps (inputs, setup) and 89.6 ps (outputs, hold) optimistic at SS; the check fails (174 output slacks a corner outside 2 ps); listed miss"
 ci_r13,CI on a clean clone (c269df3),,,,,,,,,"env -i with an empty HOME, alone: .ci/run passed in 1371 s (23 min); synth 377 s, pdn 9 s, global 647 s, stitch 3 s, place 306 s; mutants 1142 s beside them; aim 20 min not met"
+views_derate_r1,derated timing model pair against flat timing (release_r2 final databases),,,,,,,,,"make views-pair, views-check, views-faults and views-flat for base and 1.0 GHz, SS TT FF at 0926bb4: late and early models measured on the flat block with its derates at the seven loads of the axis; the measurement without derates equals the tool's checks and clock tree within 0.010 ps; against flat timing with derates at other budgets and at 2 to 64 fF the pair is within 0.01 ps except at 4 fF (-1.70 ps setup, +1.50 ps hold at SS), all passing at 2 ps; instance derate 1.0 under a derated top equals no derate; views-flat still fails on the tool's models (listed miss)"
