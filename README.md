@@ -39,9 +39,10 @@ records and documents, and three scripts of the flow for CI's time (aa051a8, bfb
 same inputs their stage databases and reports are byte-identical to the earlier scripts'
 (`runs/ci_speed_r1.rst`), but the stamps of the stages from `pdn` on follow the script texts, so a
 build from f3d8630 reruns those stages at a later commit. They also add a comparison of the timing
-models with flat timing (`make views-flat`, c269df3), which reads the views and changes none, and a
+models with flat timing (`make views-flat`, c269df3), which reads the views and changes none, a
 stage `legal` for CI's placement gate (8c73c5a), which writes a database of its own from `stitch.odb`
-and changes none of the flow's.
+and changes none of the flow's, and the derated model pairs (`make views-pair`), which add views and
+change none of the earlier ones.
 
 ## Targets and results
 
@@ -127,7 +128,10 @@ the floorplan on the fixed outline with the final pin order and its CI check, th
 register names, the post-route repair and the incremental routing of the whole block, the post-route hold
 repair of the reset ports in shift mode (`runs/hold_scope_r1.rst`), both revisions' sign-off with the
 release bars from one rebuild (`runs/release_r2.rst`), the hand-off views of both released databases, each read back by the tool that consumes it and each
-check seen to fail on a broken view (`release_r2`), and
+check seen to fail on a broken view (`release_r2`), a pair of timing models a corner with the block's
+derates (`pcc_<corner>_late.lib` for max and `pcc_<corner>_early.lib` for min analysis, `make views-pair`),
+which on both released revisions matches flat timing of the block with its derates within 0.01 ps at
+other budgets and at 2 to 64 fF, and within 1.70 ps at 4 fF at SS (run `views_derate_r1`), and
 `doc/integration.rst`. `signoff/pending` is empty. Release 1.0 is declared (above).
 
 Open:
@@ -151,13 +155,13 @@ Open:
 - Review row R20 stays open: the cross-gate paths of the regenerator's clone meet setup at 1.0 ns and
   hold at FF, but its registers arrive 25.6 ps after the main gate's at SS against a bound of 10 ps
   (`runs/regen_clone_r1.rst`, on `flow_r4`; the ECO changes no clock cell).
-- The views are checked by reading each one back. Their timing models, compared port by port with flat
-  timing of the block alone (`make views-flat`, run `views_flat_r1`, `runs/views_flat_r1.rst`), fail the
-  comparison, a listed miss: `write_timing_model` leaves the block's derates out (inputs equal flat
-  timing without derates to 0.01 ps, and are up to 74 ps optimistic at SS against it with them), and
-  gives each output one arrival for early and late, up to 45 ps optimistic for hold at SS (90 ps with
-  derates). `doc/integration.rst` gives the gaps and tells the chip to time output hold and derated paths
-  from the netlist and extraction. No comparison inside a chip was made.
+- `make views-flat` still fails, a listed miss, on the tool's own models `pcc_<corner>.lib`:
+  `write_timing_model` leaves the block's derates out and gives each output one arrival for early and
+  late, so against flat timing with the derates those models are up to 74 ps optimistic for input setup
+  and 90 ps for output hold at SS (run `views_flat_r1`). The derated pairs pass the same comparison. A chip
+  should read the pair with `-max` and `-min`, set the block instance's derate to 1.0 and keep 2 ps of hold
+  margin at the block's outputs (`doc/integration.rst`). Input slew at the block's pins, the shift mode
+  and timing inside a chip are not checked.
 - CI passed on a clean clone with an empty HOME at commit 483197f in 1,341 s (22 minutes, run `ci_r15`),
   beside two timing sessions of another job; alone at c269df3 it took 1,371 s (`ci_r13`), against 1,855 s
   at 1d93c36 (`ci_r10`). The aim of 20 minutes is not met. The placement gate now reads the stitched
@@ -200,12 +204,13 @@ simulation on any database (`SCAN_DB=...`). `make power-sources` writes the bump
 grid, `make power-sources-check` compares them with the committed file, `make outline` writes the
 outline and pin table of the final database and the pin order table of `doc/integration.rst`, and
 `make picture-routed` draws the routed block. `make views` writes the hand-off views of the final
-database into `build/pcc/views` and reads each one back (`REVISION=eco` for the ECO revision's), and
+database into `build/pcc/views`, with the derated model pairs of `make views-pair`, and reads each one
+back (`REVISION=eco` for the ECO revision's), and
 `make eco1g` runs one round of the 1.0 GHz ECO (`ECO_ROUND=N`) into `build/pcc_eco` in three sessions
 (repair and placement, routing alone, timing of the routed round), `make eco1g-placed` stops a round
 before routing, and `make eco1g-rounds` runs rounds 1 to `ECO_ROUNDS`, each again only when its inputs
 changed. `make views-faults` breaks a copy of each view and checks that its read-back fails. `make views-flat`
-compares each corner's timing model with flat timing of the final database, port by port.
+compares each corner's timing models with flat timing of the final database, port by port.
 
 The stages run at pinned thread counts, those that built the signed-off databases: 8 threads, global
 route and extraction 12, detailed and ECO routing 14 (`THREADS`, `GRT_THREADS`, `RCX_THREADS`,
