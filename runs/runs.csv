@@ -107,3 +107,4 @@ ci_r14,CI on a clean clone (9ee971b),,,,,,,,,"env -i with an empty HOME, beside 
 ci_r15,CI on a clean clone (483197f),,,,,,,,,"env -i with an empty HOME, beside another job's two timing sessions: .ci/run passed in 1341 s; four sign-off jobs: mutants 1185 s; synth 414 s, global 750 s, legal 6 s, early sign-off 132 s; aim 20 min not met"
 ci_speed_r2,CI placement gate on the stitched placement,,,,,,,31815,,"floorplan check on release_r2 stitch.odb legalized without repair: 30 checks pass, utilization 0.507, 0.522 projected with growth 1.051; global placement at 4 threads 625 s byte-identical to 8; synthesis profile synth 257 s abc 78 s opt 55 s"
 views_derate_r1,derated timing model pair against flat timing (release_r2 final databases),,,,,,,,,"make views-pair, views-check, views-faults and views-flat for base and 1.0 GHz, SS TT FF at 0926bb4: late and early models measured on the flat block with its derates at the seven loads of the axis; the measurement without derates equals the tool's checks and clock tree within 0.010 ps; against flat timing with derates at other budgets and at 2 to 64 fF the pair is within 0.01 ps except at 4 fF (-1.70 ps setup, +1.50 ps hold at SS), all passing at 2 ps; instance derate 1.0 under a derated top equals no derate; views-flat still fails on the tool's models (listed miss)"
+ci_r16,CI on a clean clone (ea29692),,,,,,,,,"env -i with an empty HOME, beside a global route at 12 threads of another build: .ci/run passed in 1377 s; synth 428 s, global 749 s, legal 9 s, early sign-off 165 s; mutants 1242 s; aim 20 min not met"

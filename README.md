@@ -162,8 +162,9 @@ Open:
   should read the pair with `-max` and `-min`, set the block instance's derate to 1.0 and keep 2 ps of hold
   margin at the block's outputs (`doc/integration.rst`). Input slew at the block's pins, the shift mode
   and timing inside a chip are not checked.
-- CI passed on a clean clone with an empty HOME at commit 483197f in 1,341 s (22 minutes, run `ci_r15`),
-  beside two timing sessions of another job; alone at c269df3 it took 1,371 s (`ci_r13`), against 1,855 s
+- CI passed on a clean clone with an empty HOME at commit ea29692 in 1,377 s (23 minutes, run `ci_r16`),
+  beside a global route of another build, and at 483197f in 1,341 s (`ci_r15`) beside two timing
+  sessions; alone at c269df3 it took 1,371 s (`ci_r13`), against 1,855 s
   at 1d93c36 (`ci_r10`). The aim of 20 minutes is not met. The placement gate now reads the stitched
   placement legalized without repair (stage `legal`, about 6 s), so the placement stage's repair (about
   300 s) left the pole (`runs/ci_speed_r2.rst`); before that the grid check of the `pdn` stage, the clock
