@@ -78,7 +78,11 @@ foreach lib [cell_libs SS $synth_vts] {
 abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constr_file -D $synth_period_ps
 
 # Tie constants and clean up
+# Sort after splitnets, which leaves the new wires in an order taken from their addresses in the session,
+# so that the passes below pick among aliased wires, and name the tie buffers, the same way in every run.
+# A sort before the mapping as well gave another mapping, 30 ps slower at placement.
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell {*}$synth_tie_hi -locell {*}$synth_tie_lo
 insbuf -buf BUFx2_ASAP7_75t_L A Y

@@ -108,3 +108,5 @@ ci_r15,CI on a clean clone (483197f),,,,,,,,,"env -i with an empty HOME, beside 
 ci_speed_r2,CI placement gate on the stitched placement,,,,,,,31815,,"floorplan check on release_r2 stitch.odb legalized without repair: 30 checks pass, utilization 0.507, 0.522 projected with growth 1.051; global placement at 4 threads 625 s byte-identical to 8; synthesis profile synth 257 s abc 78 s opt 55 s"
 views_derate_r1,derated timing model pair against flat timing (release_r2 final databases),,,,,,,,,"make views-pair, views-check, views-faults and views-flat for base and 1.0 GHz, SS TT FF at 0926bb4: late and early models measured on the flat block with its derates at the seven loads of the axis; the measurement without derates equals the tool's checks and clock tree within 0.010 ps; against flat timing with derates at other budgets and at 2 to 64 fF the pair is within 0.01 ps except at 4 fF (-1.70 ps setup, +1.50 ps hold at SS), all passing at 2 ps; instance derate 1.0 under a derated top equals no derate; views-flat still fails on the tool's models (listed miss)"
 ci_r16,CI on a clean clone (ea29692),,,,,,,,,"env -i with an empty HOME, beside a global route at 12 threads of another build: .ci/run passed in 1377 s; synth 428 s, global 749 s, legal 9 s, early sign-off 165 s; mutants 1242 s; aim 20 min not met"
+next_r1,candidate branch next (09755f2 and e402749) to global route; stopped,1.0,-57.8,-11610.6,,0,,32123.7,230913,"synthesis sorted after both splitnets: 216777 cells, repeatable byte for byte; placement setup at 1.0 ns -19.4 ps (release +10.1); tree stage first stopped on EST-0104 in hang_upper_sinks, fixed in e402749, then 2462 s; clone 557.6 ps against its gate's 556.7 ps at the estimate; global route -59.2 ps before repair, -57.8 ps after with a 5 ps margin; stopped, not routed"
+synth_order_r2,synthesis sorted after the mapping only,,,,,,,,217597,"two runs byte-identical; same cells as release_r2; 802 lines differ from release_r2 synth.v (buffer pairing of insbuf); in the flow on main"
