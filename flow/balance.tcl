@@ -80,6 +80,7 @@ proc hang_upper_sinks {buffer} {
     set dbu [$block getDbUnitsPerMicron]
     set moved 0
     set count 0
+    set stale 0
     foreach inst [$block getInsts] {
         if {![string match clkbuf* [$inst getName]]} continue
         lassign [tree_loads $inst] buffers registers
@@ -100,6 +101,7 @@ proc hang_upper_sinks {buffer} {
                 $iterm disconnect
                 $iterm connect [[$best findITerm Y] getNet]
                 incr moved
+                set stale 1
             }
             continue
         }
@@ -114,6 +116,12 @@ proc hang_upper_sinks {buffer} {
         }
         set x [expr {$sum_x / [llength $registers] / $dbu}]
         set y [expr {$sum_y / [llength $registers] / $dbu}]
+
+        # Estimate again after moves, which insert_buffer otherwise refuses (EST-0104)
+        if {$stale} {
+            estimate_parasitics -placement
+            set stale 0
+        }
         insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
             -buffer_name clk_leaf_$count -net_name clk_leaf_net_$count
         incr count
