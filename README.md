@@ -42,7 +42,10 @@ build from f3d8630 reruns those stages at a later commit. They also add a compar
 models with flat timing (`make views-flat`, c269df3), which reads the views and changes none, a
 stage `legal` for CI's placement gate (8c73c5a), which writes a database of its own from `stitch.odb`
 and changes none of the flow's, and the derated model pairs (`make views-pair`), which add views and
-change none of the earlier ones.
+change none of the earlier ones. Commit 459ff87 sorts the design in synthesis, which pairs the tie and
+port buffers with their nets in one fixed way, so a build at that commit or later is not the released
+one (`runs/synth_order_r2.rst`), and 96a706d estimates parasitics again before a leaf buffer of the tree
+stage is inserted after register moves, which the tool otherwise refuses on that netlist.
 
 ## Targets and results
 
@@ -144,14 +147,15 @@ Open:
   scan-enable net, routed them to 0 violations in 51 minutes, and gave hold +8.1 ps and setup +38.1 ps in
   the flow's extraction; sign-off was not run on it. It changes the final database and so the 1.0 GHz
   revision's start, so it waits for the next release run, with its patch (`runs/eco_pass2_r1.patch`).
-- The rebuild is not bit-identical to an earlier build of the same commit: synthesis pairs the buffers
-  that `insbuf` puts on tie nets with different net names (about 400 changed lines of 1.26 million in
-  `synth.v`, the cell statistics identical), and results differ slightly from the tree stage on
-  (`runs/release_r1.rst`). The cause is located (`runs/synth_order_r1.rst`): right after `splitnets` the
-  same wires stand in another order, which the pass takes from the wires' addresses, and the passes that
-  pick among aliased wires follow that order. Yosys's `sort` after each `splitnets` made two syntheses
-  byte-identical, but it changes the mapping (216,777 cells against 217,597), so it waits for a release
-  run that rebuilds from synthesis; it is not in the flow.
+- The released databases come from a synthesis that did not repeat bit for bit: the buffers that
+  `insbuf` puts on tie and port nets were paired with other net names in each run (`runs/release_r1.rst`),
+  because `splitnets` leaves new wires in an order taken from their addresses (`runs/synth_order_r1.rst`).
+  Since 459ff87 the flow sorts the design after the second `splitnets`: two syntheses are byte-identical
+  and have the released cells, 217,597 of the same types, with only that pairing differing from
+  `release_r2` (run `synth_order_r2`). A sort before the mapping as well gave another mapping, 30 ps
+  slower at placement (build `next_r1`, stopped at global routing). A build at 459ff87 or later therefore
+  differs from the released databases from the tree stage on, and is judged by its own sign-off; whether
+  the stages after synthesis repeat byte for byte on the new netlist has not been shown yet.
 - Review row R20 stays open: the cross-gate paths of the regenerator's clone meet setup at 1.0 ns and
   hold at FF, but its registers arrive 25.6 ps after the main gate's at SS against a bound of 10 ps
   (`runs/regen_clone_r1.rst`, on `flow_r4`; the ECO changes no clock cell).
