@@ -73,5 +73,8 @@ and port buffers paired by name in one fixed way, and two rebuilds give the same
 databases keep the pairing of their own synthesis, so a rebuild still differs from them from the tree
 stage on, as ``release_r1`` found.
 
-Not run: the flow beyond global placement on the new synthesis in this run (build ``next_r2`` of the
-branch, started after it, is recorded separately when it ends).
+Two later builds on the new synthesis, CI run ``ci_r17`` on main at 8df8124 and build ``next_r2`` of the
+branch ``next`` at 81211b5, each from an empty build folder, wrote a ``synth.v`` byte-identical to S2a's,
+and the same ``floorplan.odb``, ``pdn.odb``, ``scan.odb``, ``global.odb``, ``stitch.odb`` and scan chain
+list, byte for byte (``cmp``; the scripts of those stages are the same on both branches). Whether the
+stages from placement on repeat was not compared.

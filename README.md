@@ -154,8 +154,9 @@ Open:
   and have the released cells, 217,597 of the same types, with only that pairing differing from
   `release_r2` (run `synth_order_r2`). A sort before the mapping as well gave another mapping, 30 ps
   slower at placement (build `next_r1`, stopped at global routing). A build at 459ff87 or later therefore
-  differs from the released databases from the tree stage on, and is judged by its own sign-off; whether
-  the stages after synthesis repeat byte for byte on the new netlist has not been shown yet.
+  differs from the released databases from the tree stage on, and is judged by its own sign-off; two builds
+  from empty folders (`ci_r17` and `next_r2`) gave the same databases byte for byte through scan
+  stitching; later stages were not compared.
 - Review row R20 stays open: the cross-gate paths of the regenerator's clone meet setup at 1.0 ns and
   hold at FF, but its registers arrive 25.6 ps after the main gate's at SS against a bound of 10 ps
   (`runs/regen_clone_r1.rst`, on `flow_r4`; the ECO changes no clock cell).
@@ -166,9 +167,9 @@ Open:
   should read the pair with `-max` and `-min`, set the block instance's derate to 1.0 and keep 2 ps of hold
   margin at the block's outputs (`doc/integration.rst`). Input slew at the block's pins, the shift mode
   and timing inside a chip are not checked.
-- CI passed on a clean clone with an empty HOME at commit ea29692 in 1,377 s (23 minutes, run `ci_r16`),
-  beside a global route of another build, and at 483197f in 1,341 s (`ci_r15`) beside two timing
-  sessions; alone at c269df3 it took 1,371 s (`ci_r13`), against 1,855 s
+- CI passed on a clean clone with an empty HOME at commit 8df8124 in 1,308 s (22 minutes, run `ci_r17`),
+  beside another build's placement and tree stage, at ea29692 in 1,377 s (`ci_r16`) beside a global
+  route, and at 483197f in 1,341 s (`ci_r15`) beside two timing sessions; alone at c269df3 it took 1,371 s (`ci_r13`), against 1,855 s
   at 1d93c36 (`ci_r10`). The aim of 20 minutes is not met. The placement gate now reads the stitched
   placement legalized without repair (stage `legal`, about 6 s), so the placement stage's repair (about
   300 s) left the pole (`runs/ci_speed_r2.rst`); before that the grid check of the `pdn` stage, the clock
