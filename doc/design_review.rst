@@ -174,7 +174,12 @@ the test or run that covers it. Bench runs are named by their plusargs (see :doc
        is missed. Sign-off's clocks check on the final databases, which keep that tree, passes: the port
        registers lie within 22.9 ps of the mean at SS (``u_regen.token_j[10][11]`` the farthest) in
        ``signoff_r5`` and ``signoff_eco_r1``, and within 22.6 and 23.1 ps in the release run
-       ``release_r2``. The SS bound on the two means stays missed. Still open
+       ``release_r2``. The SS bound on the two means stays missed. On the released base the clone had taken
+       one balance buffer more than its gate in the last round, and the tree stage now balances a clone
+       to its own gate's mean (branch ``next``, run ``next_r2``, ``runs/next_r2.rst``): at that tree stage
+       the clone lies 10.3 ps before its gate by the placement estimate, against about 14 ps after it on
+       the released base, and the drift measured there would put it about 1.4 ps after the gate once
+       extracted. Not yet routed or extracted. Still open
 
 A second reading of the plan against the requirements found the cases below. The fixes for S1 to S3 add
 ports, which :doc:`interface` specifies under Frame numbers. They are in the RTL and the bench since
