@@ -93,5 +93,16 @@ After the tree's repair (``cts_report.txt``):
      - 2,142 s
      - 2,498 s
 
-State at the end of this record: global routing (``make grt``) was running. Detailed routing, the two
-post-route repair passes, GDS, the 1.0 GHz round and both sign-offs have not been run on this build.
+Global routing (``make grt``, 5,056 s) ended without overflow, with 3,388 hold buffers against 3,350 in
+``release_r1`` (``grt_report.txt``)::
+
+   period_ns 1.0000 setup_wns_ps -28.3 setup_tns_ps -496.0 hold_wns_ps 11.2 hold_tns_ps 0.0
+   period_ns 1.0395 setup_wns_ps 11.2 setup_tns_ps 0.0 hold_wns_ps 11.2 hold_tns_ps 0.0
+
+``release_r1`` read -1.4 ps at 1.0 ns and +38.1 ps at 1.0395 ns at this stage. The setup repair of the
+stage ended at +5.0 ps with its 5 ps margin in both builds, so the 27 ps were lost in the hold repair and
+the legalization after it. Which paths lost them was not read. The base still meets 1.0395 ns, by less,
+and the 1.0 GHz round would start about 27 ps further from 1.0 ns than the released one.
+
+Detailed routing, the two post-route repair passes, GDS, the 1.0 GHz round and both sign-offs have not
+been run on this build.

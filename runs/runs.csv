@@ -111,4 +111,4 @@ ci_r16,CI on a clean clone (ea29692),,,,,,,,,"env -i with an empty HOME, beside 
 next_r1,candidate branch next (09755f2 and e402749) to global route; stopped,1.0,-57.8,-11610.6,,0,,32123.7,230913,"synthesis sorted after both splitnets: 216777 cells, repeatable byte for byte; placement setup at 1.0 ns -19.4 ps (release +10.1); tree stage first stopped on EST-0104 in hang_upper_sinks, fixed in e402749, then 2462 s; clone 557.6 ps against its gate's 556.7 ps at the estimate; global route -59.2 ps before repair, -57.8 ps after with a 5 ps margin; stopped, not routed"
 synth_order_r2,synthesis sorted after the mapping only,,,,,,,,217597,"two runs byte-identical; same cells as release_r2; 802 lines differ from release_r2 synth.v (buffer pairing of insbuf); in the flow on main"
 ci_r17,CI on a clean clone (8df8124),,,,,,,,,"env -i with an empty HOME, beside another build's placement and tree stage: .ci/run passed in 1308 s; synth 371 s (synth.v byte-identical to synth_order_r2 S2a), global 731 s, legal 6 s, early sign-off 171 s; mutants 1182 s; floorplan to stitch databases byte-identical to next_r2's; aim 20 min not met"
-next_r2,candidate branch next (81211b5) to the tree stage; global route running,1.0,10.8,0.0,5.5,,,,,"synthesis byte-identical to synth_order_r2; databases to stitch byte-identical to ci_r17; placement +10.1 ps at 1.0 ns as release; tree stage: clone balanced to its own gate, 10.3 ps before it at SS by the estimate, 9 balance buffers against 17, register mean 583.7 ps against 611.7; after repair setup +10.8 ps at 1.0 ns, +50.3 ps at 1.0395, hold +5.5 ps, 3263 hold buffers; not yet routed"
+next_r2,candidate branch next (81211b5) to global route,1.0,-28.3,-496.0,11.2,0,,,,"synthesis byte-identical to synth_order_r2; databases to stitch byte-identical to ci_r17; placement +10.1 ps at 1.0 ns as release; tree stage: clone balanced to its own gate, 10.3 ps before it at SS by the estimate, 9 balance buffers against 17, register mean 583.7 ps against 611.7; after repair setup +10.8 ps at 1.0 ns, +50.3 ps at 1.0395, hold +5.5 ps, 3263 hold buffers; global route 5056 s: -28.3 ps at 1.0 ns (release -1.4), +11.2 ps at 1.0395 (release +38.1), hold +11.2 ps, 3388 hold buffers; not detail-routed"

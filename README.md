@@ -165,7 +165,9 @@ Open:
   the tree stage's balancing, which gave the clone one buffer more than its gate in its last round. On
   branch `next` the clone is balanced to its own gate, and the rebuild `next_r2` puts it 10.3 ps before
   the gate at the tree stage by the estimate, which the drift measured on the released base would turn
-  into about 1.4 ps after it once extracted (`runs/next_r2.rst`). It is not routed or extracted yet.
+  into about 1.4 ps after it once extracted (`runs/next_r2.rst`). It is not detail-routed or extracted
+  yet, and on its global route setup reads -28.3 ps at 1.0 ns and +11.2 ps at 1.0395 ns against the
+  release's -1.4 and +38.1 ps, a loss in the hold repair whose paths were not read.
 - `make views-flat` still fails, a listed miss, on the tool's own models `pcc_<corner>.lib`:
   `write_timing_model` leaves the block's derates out and gives each output one arrival for early and
   late, so against flat timing with the derates those models are up to 74 ps optimistic for input setup
