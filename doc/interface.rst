@@ -271,7 +271,7 @@ Data ports
 Every data port is valid/ready. A beat moves at a rising edge of ``clk`` at
 which both valid and ready are high. Once you raise valid you must hold it and
 the beat's data until the beat moves. Ready outputs come from flops next to
-their pins and may fall without a beat moving.
+their pins. A ready output falls without a beat moving only at a core reset.
 
 Each stream carries a framing bit. Your source must set it on the first beat
 of every frame (samples and own symbols) and of every transfer (extrinsics),
@@ -307,8 +307,9 @@ sources and sinks that never stall.
      - 8,192
      - Samples at one a cycle, 1,030 own-symbol beats alongside
    * - initial estimate
-     - 16,640
-     - One sweep at one sample per 2 cycles, with 16 pauses of 16 cycles
+     - 16,624
+     - One sweep at one sample per 2 cycles, with a pause of 16 cycles after
+       each of the first 15 segments
    * - gap 0
      - at most 1,000
      - Solve with the remote gain held at 0
@@ -371,6 +372,9 @@ complete frame and the two numbers are equal. The extrinsic port opens in the
 same way at the end of each pass, takes and drops beats until the first beat
 of the transfer that answers the pass, and closes after exactly 4,096
 extrinsics. It takes one extrinsic a cycle with no gaps of its own.
+``ext_ready`` rises at the 20th ``clk`` edge after the edge at which
+``res_last`` moves, or as early as the 18th when ``res_ready`` was low near
+the end of the pass.
 
 The residual port sends 8,192 samples in each pass, with ``res_first`` on
 sample 0 and ``res_last`` on sample 8191. If you hold ``res_ready`` low during
@@ -521,7 +525,8 @@ start of a frame.
      - 9:0
      - MU
      - 0
-     - RW. Fine delay, unsigned, in 1/1024 sample
+     - RW. Fine timing offset, unsigned, in 1/1024 sample. The reference is
+       taken at n + MU/1024
    * - 0x010
      - DFLOOR
      - 31:0
@@ -533,7 +538,7 @@ start of a frame.
      - 15:0
      - DIAG_LOAD
      - 64
-     - RW. Diagonal loading, fraction of the largest diagonal times 2^16
+     - RW. Diagonal loading, fraction of the largest tap diagonal times 2^16
    * - 0x040 + 4i
      - HB[i], i = 0..3
      - 11:0
@@ -612,7 +617,9 @@ start of a frame.
      - 15:0
      - CLAMP
      - 0
-     - R. Per-segment clamp flags of the last frame
+     - R. Per-segment clamp flags of the last frame. Bit s is set when DFLOOR
+       set segment s's weight in any of the frame's three weight tables.
+       Updated when a frame completes
    * - 0x10C
      - IRQ_STATUS
      - 0
@@ -671,19 +678,20 @@ PULSE entry resets to 0. You will normally write every register before the
 first commit, since ENABLE resets to 0.
 
 ``irq`` is high when any IRQ_STATUS bit is set together with its enable. It
-is a flop and follows IRQ_STATUS and IRQ_ENABLE one ``pclk`` cycle later. A
-cause that arrives in the same cycle as a write of 1 to its bit stays set.
+is a flop. It changes at the same ``pclk`` edge as IRQ_STATUS, and one
+``pclk`` cycle after a write to IRQ_ENABLE. A cause that arrives in the same
+cycle as a write of 1 to its bit stays set.
 CORE_RESET is set in every ``pclk`` cycle in which the core reset is seen, so
 a clear written during a core reset has no effect. FRAME_DONE is set when the
 status of a completed frame arrives in the ``pclk`` domain, and DROP when the
 status that reports a dropped frame or transfer arrives.
 
 STATUS, CLAMP and STREAM are copies of the core's status. A new copy is sent
-whenever the core's status changes or a frame completes, and it arrives about
-4 ``pclk`` cycles later. While either reset is asserted FRAMES_DONE, SEQ_USED,
-BUSY, CLAMPED, CLAMP and STREAM read 0. The counts in STREAM return to 0 at a
-core reset, so after one they count the drops with which the streams were
-paired again.
+whenever the core's status changes, a frame completes or either reset ends,
+and it arrives about 4 ``pclk`` cycles later. While either reset is asserted
+FRAMES_DONE, SEQ_USED, BUSY, CLAMPED, CLAMP and STREAM read 0. After a core
+reset the counts in STREAM count the drops with which the streams were paired
+again.
 
 Core-side registers
 -------------------
@@ -715,10 +723,13 @@ arrives, typically 3 ``pclk`` wait states. Writes complete at once with
      - Imaginary part of g
    * - 0x288
      - FIT_ENERGY
-     - Last pivot of the final solve, scaled as the solver defines it
+     - Last pivot of the latest solve, scaled as the solver defines it
    * - 0x28C
      - PHASE
-     - Bits 3:0 the sequencer phase, bits 5:4 the pass
+     - Bits 3:0 the sequencer phase: 0 idle, 1 taking a commit, 2 load,
+       3 sweep start, 4 sweep or drain (initial estimate, pass, end of a
+       transfer), 5 solve, 6 pass end, 7 transfer start, 8 transfer,
+       9 transfer flush, 10 frame end. Bits 5:4 the pass
 
 TAPS is the package constant, 6 in this block. Any other address in the range,
 including taps at or beyond TAPS, reads 0 and completes at once with
@@ -734,7 +745,12 @@ committed set only while it is idle between frames, and only from a commit it
 has not yet taken. Loading clears COMMIT_WAITING about 3 ``pclk`` cycles
 later. The core copy then stays unchanged until the next load, so a frame
 never runs on a mixed set. ENABLE in the core copy starts the load of the
-next frame, and SEQ_USED reports which set a frame used.
+next frame, and SEQ_USED reports which set a frame used. A commit reaches the
+core at the 2nd ``clk`` edge after the ``pclk`` edge at which it completes.
+If it sets ENABLE and the core is idle, ``smp_ready`` and ``sym_ready`` rise
+at the 13th ``clk`` edge after that ``pclk`` edge, so the first beat can move
+at the 14th. A synchronizer's capture window can add one edge to both
+figures.
 
 Requests that meet have the outcomes below.
 
@@ -747,6 +763,10 @@ Requests that meet have the outcomes below.
    * - Configuration writes while a commit waits
      - Written to the pending set only. They reach the core with the next
        commit.
+   * - A commit while a frame runs
+     - The core takes it between frames, before the next load. A commit that
+       reaches the core no later than 2 ``clk`` edges after the final solve
+       ends applies to the next frame, and a later one to the frame after.
    * - A second commit before the core took the first (COMMIT_WAITING high)
      - Completes with ``apb_pslverr`` high and has no effect. COMMIT_SEQ and
        the committed set are unchanged.
@@ -762,6 +782,9 @@ Requests that meet have the outcomes below.
    * - A core reset seen while a core-side read waits
      - The read completes in the next ``pclk`` cycle with ``apb_pslverr``
        high and ``apb_prdata`` 0.
+   * - A core-side read during a solve
+     - Returns the value from before or after the solve. A solve writes
+       every tap, the gain and FIT_ENERGY at one ``clk`` edge at its end.
    * - Input beats outside their phase
      - They wait at the port (ready low) until the port opens. At the next
        load or transfer the port drops beats until a first bit, and then
@@ -804,8 +827,8 @@ logic in each domain is held in reset while either reset is asserted.
      - released after edge 3
 
 A first edge that falls inside the synchronizer's capture window can add one
-edge to each figure. The core reset is seen in the ``pclk`` domain 2 ``pclk``
-edges after ``rst_n`` falls.
+edge to each figure. The core reset is seen in the ``pclk`` domain from 2
+``pclk`` edges after ``rst_n`` falls until 2 ``pclk`` edges after it rises.
 
 The ``clk`` synchronizers run on the always-on branch, behind two clock gates
 whose enables are tied high. At power-on the gates' latches start in any state
@@ -842,13 +865,16 @@ fewer than 4 ``clk`` cycles.
        compares the two streams' numbers afresh, and a transfer from before
        the reset is dropped by its tag. A pass in progress ends without
        ``res_last``, and the first residual after the reset carries
-       ``res_first``. The counts and FRAME in STREAM return to 0.
+       ``res_first``. FRAMES_DONE, SEQ_USED and CLAMP (and so CLAMPED), and
+       the counts and FRAME in STREAM, return to 0.
    * - ``presetn`` alone
-     - Every APB register returns to its reset value, a pending commit is
-       dropped and any access in progress is abandoned. The core keeps its
-       copy and finishes its frame. A status change, a frame completion or a
-       drop during the reset is not reported, and the next status copy after
-       the release brings STATUS and STREAM up to date.
+     - Every APB register returns to its reset value and any access in
+       progress is abandoned. A commit that the core has not taken when
+       ``presetn`` reaches the ``clk`` domain (2 ``clk`` edges after it falls)
+       is dropped. The core keeps its copy, with a commit that it has taken,
+       and finishes its frame. A status change, a frame completion or a
+       drop during the reset is not reported, and the status copy sent when
+       the reset ends brings STATUS and STREAM up to date.
    * - both
      - Everything returns to its reset value. NEED_COMMIT and CORE_RESET are
        set only if ``rst_n`` stays low for at least one ``pclk`` cycle after
@@ -863,13 +889,17 @@ Throughput figure
 -----------------
 
 The testbench prints ``FIGURE frame_cycles N`` for a frame run with sources
-and sinks that never stall. N counts ``clk`` cycles from the cycle in which
-sample 0 of the frame that the load keeps is accepted to the cycle in which
-the final solve ends, less the cycles in which the extrinsic port is open
+and sinks that never stall. N counts ``clk`` cycles from the edge at which
+sample 0 of the frame that the load keeps moves to the edge at which the
+final solve ends, less the cycles in which the extrinsic port is open
 before the first extrinsic of the transfer that it keeps. Those cycles
 include any transfer that the port drops, because they are the decoder's
 time. N must be at most 91,000. The schedule above gives at most
-90,272 cycles (8,192 + 16,640 + 4 x 1,000 + 3 x 16,384 + 3 x 4,096).
+90,256 cycles (8,192 + 16,624 + 4 x 1,000 + 3 x 16,384 + 3 x 4,096).
+
+The final solve ends 4 ``clk`` edges before ``smp_ready`` and ``sym_ready``
+rise for the next load, when ENABLE is set and no commit waits. Taking a
+waiting commit adds 9 edges.
 
 The frame numbers add no cycle. When the two streams' numbers are equal and
 every transfer carries the tag of its pass, each port opens, takes and closes

@@ -326,8 +326,8 @@ output power is 839,773 LSB^2 per complex sample (59.2 dB, 648 LSB rms per compo
      - 16/12 x 0.2499 = 0.33
      - -64.0 dB
    * - Farrow roundings (t1, t2, V3 and y)
-     - below 0.4 at mu near 1
-     - about -63 dB
+     - about 1.5 at mu near 1
+     - about -57 dB
    * - output rounding
      - 2/12 = 0.17
      - -67.0 dB
@@ -335,15 +335,17 @@ output power is 839,773 LSB^2 per complex sample (59.2 dB, 648 LSB rms per compo
      - below 0.01
      - about -80 dB
    * - total
-     - about 3.5
-     - about -53.8 dB
+     - about 4.7 at mu near 1
+     - about -52.5 dB
 
-The shaper sums and the Farrow products are exact and add no noise. The Farrow roundings are weighted by about
-mu^2/4 (t1), mu^4/4 (t2) and mu^6/4 (V3), so they matter only for MU near 1023. The model measures -54.2 dB
-against the float model at MU = 307 and -52.3 dB at MU = 1023, which leaves more than 4 dB to the -48 dB that the
-cancellation needs. The phase index dominates. A 12-bit index would lower it by 12 dB but needs a four times larger
-table, and the total is already 14 dB below the 40 dB target. Output truncation instead of rounding would raise
-the output term to -61.0 dB and add a bias.
+The shaper sums and the Farrow products are exact and add no noise. With the rounding steps of `Fine delay`_ and
+the cubic's gains to y, the Farrow roundings add mu^2/3 (t1), 4 mu^4/3 (t2), 4 mu^6/3 (V3) and 1/12 (y) LSB^2 of x
+per component, 3.1 in all at mu near 1, so all but the last matter only for MU near 1023. Over both components and
+through the power gain of 0.2499 from x to a, that is about 1.5 LSB^2 per complex sample. The model measures -54.2
+dB against the float model at MU = 307 and -52.3 dB at MU = 1023, which leaves more than 4 dB to the -48 dB that
+the cancellation needs. The phase index dominates. A 12-bit index would lower it by 12 dB but needs a four times
+larger table, and the total is already more than 12 dB below the 40 dB target. Output truncation instead of
+rounding would raise the output term to -61.0 dB and add a bias.
 
 Programming the pulse table
 ---------------------------
