@@ -146,9 +146,10 @@ Open:
   `eco_pass2_r1` (`runs/eco_pass2_r1.rst`), added one hold buffer on that link and two buffers on a
   scan-enable net, routed them to 0 violations in 51 minutes, and gave hold +8.1 ps and setup +38.1 ps in
   the flow's extraction; sign-off was not run on it. It changes the final database and so the 1.0 GHz
-  revision's start, so it waits for the next release run, with its patch (`runs/eco_pass2_r1.patch`). Branch `next`
-  carries it, with the tree stage's change for R20 below, and its rebuild `next_r2` has begun
-  (`runs/next_r2.rst`).
+  revision's start, so it waits for the next release run, with its patch (`runs/eco_pass2_r1.patch`). The
+  candidate branch `next` that carried it, with the tree stage's change for R20 below, was built to global
+  routing (`next_r2`, `runs/next_r2.rst`) but was not merged and is not in this repository. The pass is
+  kept as that patch and the tree stage's change as its description in `runs/next_r2.rst`.
 - The released databases come from a synthesis that did not repeat bit for bit: the buffers that
   `insbuf` puts on tie and port nets were paired with other net names in each run (`runs/release_r1.rst`),
   because `splitnets` leaves new wires in an order taken from their addresses (`runs/synth_order_r1.rst`).
@@ -163,10 +164,10 @@ Open:
   hold at FF, but its registers arrive 25.6 ps after the main gate's at SS against a bound of 10 ps
   (`runs/regen_clone_r1.rst`, on `flow_r4`; the ECO changes no clock cell). The cause was
   the tree stage's balancing, which gave the clone one buffer more than its gate in its last round. On
-  branch `next` the clone is balanced to its own gate, and the rebuild `next_r2` puts it 10.3 ps before
+  the unmerged branch `next` the clone was balanced to its own gate, and the build `next_r2` put it 10.3 ps before
   the gate at the tree stage by the estimate, which the drift measured on the released base would turn
-  into about 1.4 ps after it once extracted (`runs/next_r2.rst`). It is not detail-routed or extracted
-  yet, and on its global route setup reads -28.3 ps at 1.0 ns and +11.2 ps at 1.0395 ns against the
+  into about 1.4 ps after it once extracted (`runs/next_r2.rst`). It was not detail-routed or extracted,
+  and on its global route setup read -28.3 ps at 1.0 ns and +11.2 ps at 1.0395 ns against the
   release's -1.4 and +38.1 ps, a loss in the hold repair whose paths were not read.
 - `make views-flat` still fails, a listed miss, on the tool's own models `pcc_<corner>.lib`:
   `write_timing_model` leaves the block's derates out and gives each output one arrival for early and
