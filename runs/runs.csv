@@ -112,3 +112,4 @@ next_r1,candidate branch next (09755f2 and e402749) to global route; stopped,1.0
 synth_order_r2,synthesis sorted after the mapping only,,,,,,,,217597,"two runs byte-identical; same cells as release_r2; 802 lines differ from release_r2 synth.v (buffer pairing of insbuf); in the flow on main"
 ci_r17,CI on a clean clone (8df8124),,,,,,,,,"env -i with an empty HOME, beside another build's placement and tree stage: .ci/run passed in 1308 s; synth 371 s (synth.v byte-identical to synth_order_r2 S2a), global 731 s, legal 6 s, early sign-off 171 s; mutants 1182 s; floorplan to stitch databases byte-identical to next_r2's; aim 20 min not met"
 next_r2,candidate branch next (81211b5) to global route,1.0,-28.3,-496.0,11.2,0,,,,"synthesis byte-identical to synth_order_r2; databases to stitch byte-identical to ci_r17; placement +10.1 ps at 1.0 ns as release; tree stage: clone balanced to its own gate, 10.3 ps before it at SS by the estimate, 9 balance buffers against 17, register mean 583.7 ps against 611.7; after repair setup +10.8 ps at 1.0 ns, +50.3 ps at 1.0395, hold +5.5 ps, 3263 hold buffers; global route 5056 s: -28.3 ps at 1.0 ns (release -1.4), +11.2 ps at 1.0395 (release +38.1), hold +11.2 ps, 3388 hold buffers; not detail-routed"
+ci_r18,CI on a clean clone (ca3fd4b),,,,,,,,,"env -i with an empty HOME, alone on a replaced host: .ci/run passed in 1891 s; synth 594 s, global 994 s, legal 10 s, early sign-off 256 s; bench 705 s, coverage 1007 s, mutants 1691 s; CI-relevant files unchanged since ci_r17 (1308 s), so the host is about 45% slower; aim 20 min not met"

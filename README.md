@@ -176,7 +176,10 @@ Open:
   should read the pair with `-max` and `-min`, set the block instance's derate to 1.0 and keep 2 ps of hold
   margin at the block's outputs (`doc/integration.rst`). Input slew at the block's pins, the shift mode
   and timing inside a chip are not checked.
-- CI passed on a clean clone with an empty HOME at commit 8df8124 in 1,308 s (22 minutes, run `ci_r17`),
+- CI passed on a clean clone with an empty HOME at commit ca3fd4b in 1,891 s (run `ci_r18`, alone), on a
+  host that ran the unchanged CI files about 45% slower than the earlier one (synthesis 594 s against
+  371 s, global placement 994 s against 731 s, the mutants 1,691 s against 1,182 s). On the earlier host
+  it passed at commit 8df8124 in 1,308 s (22 minutes, run `ci_r17`),
   beside another build's placement and tree stage, at ea29692 in 1,377 s (`ci_r16`) beside a global
   route, and at 483197f in 1,341 s (`ci_r15`) beside two timing sessions; alone at c269df3 it took 1,371 s (`ci_r13`), against 1,855 s
   at 1d93c36 (`ci_r10`). The aim of 20 minutes is not met. The placement gate now reads the stitched
